@@ -133,7 +133,7 @@ tsu_fe          8       input register, baseline, crossing detector,
                         fine-time interpolator, ring writer, event former
 tsu_ring_ram    8       wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
 tsu_timebase    1       time registers, snapshot pipeline, PI filter, trim
-                        word, timebase broadcast
+                        word, time delay line
 tsu_netcap      1       network time capture and snapshot
 tsu_merge       1       transport registers, eight 4-entry queues,
                         ordering loop, output register
@@ -149,14 +149,18 @@ tsu_clk_gate,
 tsu_clk_mux
 ==============  ======  ===================================================
 
-3.1 Timebase broadcast
-----------------------
+3.1 Event time
+--------------
 
-The timebase drives the time of cycle n-3 and of cycle n-4 to all eight front
-ends, each a 120-bit bundle of stamp, seconds, cycles, fraction[23:8] and the
-linear cycle count. A front end selects one of the two in the cycle after
-its crossing decision, so each front end keeps one time register instead of a
-delay line.
+The front ends carry no time. Each one sends its event (sub-cycle part,
+amplitude and ring position, 41 bits) a fixed number of cycles after the
+word, so the time of the event's cycle is known where the event arrives.
+The timebase keeps a delay line of 120-bit bundles (stamp, seconds, cycles,
+fraction[23:8] and the linear cycle count), and the first transport register
+of each channel takes the bundle of cycle n-5 (pair B) or of cycle n-6
+(pair A, whose earlier sample lies in the word before). This keeps the time
+bus off the long path between the front ends and the band, in both
+directions.
 
 3.2 Merge loop
 --------------
@@ -193,10 +197,10 @@ Cycle    Stage
 =======  =========================================================
 t+1      input register
 t+2      baseline subtraction and crossing decision, ring write
-t+3      fine-time division, first half, time select
+t+3      fine-time division, first half
 t+4      fine-time division, second half
 t+5      event register
-t+6      transport register 1
+t+6      transport register 1, event time attached
 t+7      transport register 2, queue write
 t+8      ordering (earliest pop)
 t+9      merge output register

@@ -221,8 +221,8 @@ module tsu
   logic [39:0] snap_sec;
   logic [27:0] snap_cyc;
   logic        snap_tgl;
-  tb_t         tb_m3;
-  tb_t         tb_m4;
+  tb_t         tb_word;
+  tb_t         tb_prev;
   logic        age_tick;
 
   tsu_netcap u_netcap (
@@ -259,8 +259,8 @@ module tsu
     .now_sec      (tb_now_sec),
     .now_cyc      (tb_now_cyc),
     .now_frac     (tb_now_frac),
-    .tb_m3        (tb_m3),
-    .tb_m4        (tb_m4),
+    .tb_word      (tb_word),
+    .tb_prev      (tb_prev),
     .age_tick     (age_tick),
     .jump         (cnt_jumps),
     .snap_used    (cnt_snaps)
@@ -293,8 +293,6 @@ module tsu
       .thr       (ch_thr[12*c +: 12]),
       .holdoff   (ch_holdoff[8*c +: 8]),
       .bl_shift  (bl_shift),
-      .tb_m3     (tb_m3),
-      .tb_m4     (tb_m4),
       .ram_csb0  (ram_csb0),
       .ram_addr0 (ram_addr0),
       .ram_din0  (ram_din0),
@@ -328,6 +326,8 @@ module tsu
     .rst_n      (core_rst_int_n),
     .ev_valid   (fe_ev_valid),
     .ev         (fe_ev),
+    .tb_word    (tb_word),
+    .tb_prev    (tb_prev),
     .out_valid  (mg_valid),
     .out_ev     (mg_ev),
     .out_ch     (mg_ch),

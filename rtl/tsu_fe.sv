@@ -15,8 +15,6 @@ module tsu_fe
   input  logic [11:0] thr,
   input  logic [7:0]  holdoff,
   input  logic [3:0]  bl_shift,
-  input  tb_t         tb_m3,
-  input  tb_t         tb_m4,
   output logic        ram_csb0,
   output logic [8:0]  ram_addr0,
   output logic [31:0] ram_din0,
@@ -266,7 +264,6 @@ module tsu_fe
   logic        e4_pair_a;
   logic [3:0]  e4_fine;
   logic [11:0] e4_amp;
-  tb_t         e4_time;
 
   always_ff @(posedge gclk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
@@ -274,13 +271,11 @@ module tsu_fe
       e4_pair_a <= 1'b0;
       e4_fine   <= '0;
       e4_amp    <= '0;
-      e4_time   <= '0;
     end else begin
       e4_event  <= e3_event;
       e4_pair_a <= e3_pair_a;
       e4_fine   <= {e3_quot, step_1[13], step_0[13]};
       e4_amp    <= e3_amp;
-      e4_time   <= e3_pair_a ? tb_m4 : tb_m3;
     end
   end
 
@@ -296,12 +291,7 @@ module tsu_fe
     end else begin
       ev_valid <= e4_event;
       if (e4_event) begin
-        ev.stamp <= e4_time.stamp;
         ev.sub   <= {e4_pair_a, e4_fine};
-        ev.sec   <= e4_time.sec;
-        ev.cyc   <= e4_time.cyc;
-        ev.frac  <= e4_time.frac;
-        ev.lin   <= e4_time.lin;
         ev.amp   <= e4_amp;
         ev.pos   <= wcnt - 24'd2;
       end

@@ -10,6 +10,8 @@ module tsu_merge
 
   input  logic [CHANNELS-1:0] ev_valid,
   input  event_t              ev [CHANNELS],
+  input  tb_t                 tb_word,
+  input  tb_t                 tb_prev,
 
   output logic                out_valid,
   output merged_t             out_ev,
@@ -44,10 +46,14 @@ module tsu_merge
   // Transport registers
   // --------------------------------------------------------------------------
   // T1 takes the front-end register directly because the front ends are
-  // placed up to 1.2 mm away and the whole cycle is left for the wire.
+  // placed up to 1.2 mm away and the whole cycle is left for the wire. It
+  // also takes the event's time from the timebase's delay line: pair A (the
+  // crossing between sample 1 of the previous word and sample 0 of this
+  // one) has the time of the cycle before the word.
   logic [CHANNELS-1:0] t1_valid;
   logic [CHANNELS-1:0] t2_valid;
   event_t              t1_ev [CHANNELS];
+  tb_t                 t1_tb [CHANNELS];
   merged_t             t1_merged [CHANNELS];
   merged_t             t2_ev [CHANNELS];
 
@@ -55,12 +61,12 @@ module tsu_merge
   // coincidence unit compares registered values only.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      t1_merged[c].stamp = t1_ev[c].stamp;
+      t1_merged[c].stamp = t1_tb[c].stamp;
       t1_merged[c].sub   = t1_ev[c].sub;
-      t1_merged[c].sec   = t1_ev[c].sec;
-      t1_merged[c].cyc   = t1_ev[c].cyc;
-      t1_merged[c].frac  = t1_ev[c].frac;
-      t1_merged[c].coinc = {t1_ev[c].lin, t1_ev[c].frac[15:8]} + 36'(8'(t1_ev[c].sub) * 8'd6);
+      t1_merged[c].sec   = t1_tb[c].sec;
+      t1_merged[c].cyc   = t1_tb[c].cyc;
+      t1_merged[c].frac  = t1_tb[c].frac;
+      t1_merged[c].coinc = {t1_tb[c].lin, t1_tb[c].frac[15:8]} + 36'(8'(t1_ev[c].sub) * 8'd6);
       t1_merged[c].amp   = t1_ev[c].amp;
       t1_merged[c].pos   = t1_ev[c].pos;
     end
@@ -78,6 +84,8 @@ module tsu_merge
 
   always_ff @(posedge clk) begin
     t1_ev <= ev;
+    for (int c = 0; c < CHANNELS; c++)
+      t1_tb[c] <= ev[c].sub[4] ? tb_prev : tb_word;
     t2_ev <= t1_merged;
   end
 

@@ -25,13 +25,12 @@ package tsu_pkg;
   } tb_t;
 
   // ---- event record from a front end
+  // The front end sends no time: every front end forms its event a fixed
+  // number of cycles after the word, so the merge attaches the timebase
+  // value of that cycle (or of the cycle before, for pair A) from a delay
+  // line beside it. sub[4] marks pair A.
   typedef struct packed {
-    logic [7:0]  stamp;
     logic [4:0]  sub;
-    logic [39:0] sec;
-    logic [27:0] cyc;
-    logic [15:0] frac;   // frac[23:8]
-    logic [27:0] lin;
     logic [11:0] amp;
     logic [23:0] pos;
   } event_t;

@@ -25,8 +25,8 @@ module tsu_timebase
   output logic [39:0] now_sec,
   output logic [27:0] now_cyc,
   output logic [23:0] now_frac,
-  output tb_t         tb_m3,
-  output tb_t         tb_m4,
+  output tb_t         tb_word,
+  output tb_t         tb_prev,
   output logic        age_tick,
   output logic        jump,
   output logic        snap_used
@@ -112,25 +112,27 @@ module tsu_timebase
   assign now_frac = frac;
 
   // ==========================================================================
-  // Delayed time for the front ends
+  // Delayed time for the merge
   // ==========================================================================
+  // An event takes the time of the cycle in which its word was at the port
+  // (pair B) or of the cycle before (pair A). Every front end has the same
+  // latency, so at the merge's first transport register those are the time
+  // of five and six cycles ago, taken from one delay line.
   tb_t tb_now;
-  tb_t tb_d1;
-  tb_t tb_d2;
+  tb_t tb_d [1:6];
 
-  assign tb_now = {count[7:0], sec, cyc, frac[23:8], lin};
+  assign tb_now  = {count[7:0], sec, cyc, frac[23:8], lin};
+  assign tb_word = tb_d[5];
+  assign tb_prev = tb_d[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tb_d1 <= '0;
-      tb_d2 <= '0;
-      tb_m3 <= '0;
-      tb_m4 <= '0;
+      for (int i = 1; i <= 6; i++)
+        tb_d[i] <= '0;
     end else begin
-      tb_d1 <= tb_now;
-      tb_d2 <= tb_d1;
-      tb_m3 <= tb_d2;
-      tb_m4 <= tb_m3;
+      tb_d[1] <= tb_now;
+      for (int i = 2; i <= 6; i++)
+        tb_d[i] <= tb_d[i-1];
     end
   end
 

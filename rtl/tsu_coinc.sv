@@ -42,16 +42,24 @@ module tsu_coinc
     return (slot == PTR_W'(DEPTH - 1)) ? '0 : slot + 1'b1;
   endfunction
 
-  // |a - b| <= w for a signed 36-bit modular difference. The two compares
-  // work on the low 16 bits only, beside the sign test of the upper bits, to
-  // keep them off the end of the subtract carry chain.
-  function automatic logic in_window(logic [35:0] a, logic [35:0] b, logic [15:0] w);
-    logic [35:0] diff;
+  // |a - b| <= w for a signed 36-bit modular difference. Only the low 16
+  // bits are subtracted. The upper 20 bits of the difference are 0 or all
+  // ones exactly when the upper bits of a, a - 1 or a + 1 equal those of b,
+  // picked by the borrow of the low part. The caller forms a - 1 and a + 1
+  // (or b + 1 and b - 1) once for the new value, so each stored entry needs
+  // only equality compares beside its 16-bit subtract.
+  function automatic logic window_match(logic [15:0] a_low, logic [15:0] b_low,
+                                        logic hi_equal, logic hi_below, logic hi_above,
+                                        logic [15:0] w);
+    logic [16:0] low_diff;
     logic [16:0] low_sum;
-    diff    = a - b;
-    low_sum = {1'b0, diff[15:0]} + {1'b0, w};
-    return ((diff[35:16] == '0) & (diff[15:0] <= w))
-         | ((diff[35:16] == '1) & low_sum[16]);
+    logic        borrow;
+    low_diff = {1'b0, a_low} - {1'b0, b_low};
+    borrow   = low_diff[16];
+    low_sum  = {1'b0, low_diff[15:0]} + {1'b0, w};
+    // upper difference 0: a_hi = b_hi + borrow; all ones: a_hi = b_hi - 1 + borrow
+    return ((borrow ? hi_below : hi_equal) & (low_diff[15:0] <= w))
+         | ((borrow ? hi_equal : hi_above) & low_sum[16]);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -124,12 +132,35 @@ module tsu_coinc
   logic [DEPTH-1:0] mark;
   logic             in_accept;
 
+  // hi_below compares a_hi - 1 with b_hi, hi_above compares a_hi + 1
+  logic [19:0] in_high_down;
+  logic [19:0] in_high_up;
+  logic [19:0] link_high_down;
+  logic [19:0] link_high_up;
+
+  assign in_high_down   = in_time[35:16] - 20'd1;
+  assign in_high_up     = in_time[35:16] + 20'd1;
+  assign link_high_down = link_time[35:16] - 20'd1;
+  assign link_high_up   = link_time[35:16] + 20'd1;
+
   always_comb begin
-    link_hit = link_valid & in_window(in_time, link_time, win);
+    link_hit = link_valid
+             & window_match(in_time[15:0], link_time[15:0],
+                            in_time[35:16] == link_time[35:16],
+                            in_high_down == link_time[35:16],
+                            in_high_up == link_time[35:16], win);
     for (int k = 0; k < DEPTH; k++) begin
-      remote_hit[k] = remote_live[k] & in_window(in_time, remote_time[k], win);
+      remote_hit[k] = remote_live[k]
+                    & window_match(in_time[15:0], remote_time[k][15:0],
+                                   in_time[35:16] == remote_time[k][35:16],
+                                   in_high_down == remote_time[k][35:16],
+                                   in_high_up == remote_time[k][35:16], win);
+      // local entry is a, the primitive is b: a_hi - 1 = b_hi is a_hi = b_hi + 1
       mark[k]       = link_valid & local_live[k] & !local_accepted[k]
-                    & in_window(local_time[k], link_time, win);
+                    & window_match(local_time[k][15:0], link_time[15:0],
+                                   local_time[k][35:16] == link_time[35:16],
+                                   local_time[k][35:16] == link_high_up,
+                                   local_time[k][35:16] == link_high_down, win);
     end
   end
 

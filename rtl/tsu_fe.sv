@@ -189,7 +189,12 @@ module tsu_fe
 
   // The counts for the next cycle go to the readout, which registers them
   // beside its own judgment logic.
-  assign wcnt_next  = wcnt + 24'(e2_taken);
+  // The count is incremented ahead and selected, so the late write strobe
+  // does not enter a carry chain on its way to the readout.
+  logic [23:0] wcnt_plus_one;
+
+  assign wcnt_plus_one = wcnt + 24'd1;
+  assign wcnt_next     = e2_taken ? wcnt_plus_one : wcnt;
   assign since_next = (e2_taken && since != 9'd511) ? since + 9'd1 : since;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -95,6 +95,21 @@ module tsu_regs
   logic       read_now;
   logic [9:0] word;
 
+  // The request fields are copied every cycle, without an enable. They are
+  // held from before the toggle until the acknowledge, and a toggle takes
+  // two cycles through u_req_sync, so the copy is settled by the cycle that
+  // executes the request. The long read and write logic then starts from
+  // core registers, and only the copy is a crossing path.
+  logic [11:0] addr_q;
+  logic        write_q;
+  logic [31:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    addr_q  <= req_addr;
+    write_q <= req_write;
+    wdata_q <= req_wdata;
+  end
+
   tsu_sync u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -103,9 +118,9 @@ module tsu_regs
   );
 
   assign execute   = fab_ok && (req_seen != ack_tgl);
-  assign write_now = execute && req_write;
-  assign read_now  = execute && !req_write;
-  assign word      = req_addr[11:2];
+  assign write_now = execute && write_q;
+  assign read_now  = execute && !write_q;
+  assign word      = addr_q[11:2];
 
   // The fabric reads the toggle and the read data, so neither is cleared
   // asynchronously. The toggle clears on clock edges during reset.
@@ -123,7 +138,7 @@ module tsu_regs
   logic [7:0]  holdoff [CHANNELS];
   logic [3:0]  k_written;
 
-  assign k_written = (req_wdata[7:4] < 4'd4) ? 4'd4 : req_wdata[7:4];
+  assign k_written = (wdata_q[7:4] < 4'd4) ? 4'd4 : wdata_q[7:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,28 +158,28 @@ module tsu_regs
     end else begin
 
       // load request, a write of 1 wins over completion
-      if (write_now && word == W_TB_CTRL && req_wdata[0])
+      if (write_now && word == W_TB_CTRL && wdata_q[0])
         tb_load_pending <= 1'b1;
       else if (tb_load_done)
         tb_load_pending <= 1'b0;
 
       if (write_now) begin
         case (word)
-          W_CH_EN:      ch_en      <= req_wdata[CHANNELS-1:0];
-          W_FE_CFG:     bl_shift   <= req_wdata[3:0];
+          W_CH_EN:      ch_en      <= wdata_q[CHANNELS-1:0];
+          W_FE_CFG:     bl_shift   <= wdata_q[3:0];
           W_TB_CTRL: begin
             tb_k  <= k_written;
-            tb_kp <= req_wdata[11:8];
-            tb_ki <= req_wdata[15:12];
-            tb_kt <= req_wdata[19:16];
+            tb_kp <= wdata_q[11:8];
+            tb_ki <= wdata_q[15:12];
+            tb_kt <= wdata_q[19:16];
           end
-          W_TB_LIMIT:   tb_limit   <= req_wdata[30:0];
-          W_TB_COMP:    tb_comp    <= req_wdata[25:0];
-          W_COINC_WIN:  coinc_win  <= req_wdata[15:0];
-          W_COINC_CTRL: accept_all <= req_wdata[0];
+          W_TB_LIMIT:   tb_limit   <= wdata_q[30:0];
+          W_TB_COMP:    tb_comp    <= wdata_q[25:0];
+          W_COINC_WIN:  coinc_win  <= wdata_q[15:0];
+          W_COINC_CTRL: accept_all <= wdata_q[0];
           W_RO_CFG: begin
-            ro_pre <= req_wdata[8:0];
-            ro_len <= req_wdata[23:16];
+            ro_pre <= wdata_q[8:0];
+            ro_len <= wdata_q[23:16];
           end
           default: ;
         endcase
@@ -178,8 +193,8 @@ module tsu_regs
         thr[c]     <= 12'h100;
         holdoff[c] <= 8'h04;
       end else if (write_now && word == W_CH_CFG + 10'(c)) begin
-        thr[c]     <= req_wdata[11:0];
-        holdoff[c] <= req_wdata[23:16];
+        thr[c]     <= wdata_q[11:0];
+        holdoff[c] <= wdata_q[23:16];
       end
     end
 
@@ -232,7 +247,7 @@ module tsu_regs
   logic [4:0]  accepted_pending;
   logic [31:0] count_shown [COUNTERS];
 
-  assign wdata_plus_one = req_wdata + 32'd1;
+  assign wdata_plus_one = wdata_q + 32'd1;
 
   // ACCEPTED takes up to 25 a cycle from the end of the coincidence compare.
   // The increment is registered and added one cycle later, and reads see the
@@ -253,14 +268,14 @@ module tsu_regs
 
     if (i == C_ACCEPTED) begin : g_multi
       assign count_shown[i]  = count[i] + {27'd0, accepted_pending};
-      assign written_value   = req_wdata;
+      assign written_value   = wdata_q;
       assign counted_value   = count_shown[i];
     end else begin : g_single
       logic [31:0] count_plus_one;
 
       assign count_shown[i]  = count[i];
       assign count_plus_one  = count[i] + 32'd1;
-      assign written_value   = increment[i][0] ? wdata_plus_one : req_wdata;
+      assign written_value   = increment[i][0] ? wdata_plus_one : wdata_q;
       assign counted_value   = increment[i][0] ? count_plus_one : count[i];
     end
 
@@ -275,35 +290,34 @@ module tsu_regs
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
+  // The select is an and-or of one-hot word matches. Written as a case with
+  // a loop in its default branch, it became a priority chain 32 muxes deep.
   logic [31:0] rdata;
 
+  function automatic logic [31:0] pick(logic hit, logic [31:0] value);
+    return value & {32{hit}};
+  endfunction
+
   always_comb begin
-    rdata = '0;
-    case (word)
-      W_CH_EN:       rdata[CHANNELS-1:0] = ch_en;
-      W_FE_CFG:      rdata[3:0]          = bl_shift;
-      W_TB_CTRL:     rdata               = {12'd0, tb_kt, tb_ki, tb_kp, tb_k, 3'd0, tb_load_pending};
-      W_TB_LIMIT:    rdata[30:0]         = tb_limit;
-      W_TB_COMP:     rdata[25:0]         = tb_comp;
-      W_TB_INCR:     rdata[23:0]         = tb_incr;
-      W_TB_ERR:      rdata               = tb_err;
-      W_TB_STATUS:   rdata[0]            = tb_locked;
-      W_TB_NOW_CYC:  rdata[27:0]         = tb_now_cyc;
-      W_TB_NOW_SECL: rdata               = now_sec[31:0];
-      W_TB_NOW_SECH: rdata[7:0]          = now_sec[39:32];
-      W_TB_NOW_FRAC: rdata[23:0]         = now_frac;
-      W_COINC_WIN:   rdata[15:0]         = coinc_win;
-      W_COINC_CTRL:  rdata[0]            = accept_all;
-      W_RO_CFG:      rdata               = {8'd0, ro_len, 7'd0, ro_pre};
-      default: begin
-        for (int c = 0; c < CHANNELS; c++)
-          if (word == W_CH_CFG + 10'(c))
-            rdata = {8'd0, holdoff[c], 4'd0, thr[c]};
-        for (int i = 0; i < COUNTERS; i++)
-          if (word == W_COUNTERS + 10'(i))
-            rdata = count_shown[i];
-      end
-    endcase
+    rdata = pick(word == W_CH_EN,       32'(ch_en))
+          | pick(word == W_FE_CFG,      32'(bl_shift))
+          | pick(word == W_TB_CTRL,     {12'd0, tb_kt, tb_ki, tb_kp, tb_k, 3'd0, tb_load_pending})
+          | pick(word == W_TB_LIMIT,    32'(tb_limit))
+          | pick(word == W_TB_COMP,     32'(tb_comp))
+          | pick(word == W_TB_INCR,     32'(tb_incr))
+          | pick(word == W_TB_ERR,      tb_err)
+          | pick(word == W_TB_STATUS,   32'(tb_locked))
+          | pick(word == W_TB_NOW_CYC,  32'(tb_now_cyc))
+          | pick(word == W_TB_NOW_SECL, now_sec[31:0])
+          | pick(word == W_TB_NOW_SECH, 32'(now_sec[39:32]))
+          | pick(word == W_TB_NOW_FRAC, 32'(now_frac))
+          | pick(word == W_COINC_WIN,   32'(coinc_win))
+          | pick(word == W_COINC_CTRL,  32'(accept_all))
+          | pick(word == W_RO_CFG,      {8'd0, ro_len, 7'd0, ro_pre});
+    for (int c = 0; c < CHANNELS; c++)
+      rdata = rdata | pick(word == W_CH_CFG + 10'(c), {8'd0, holdoff[c], 4'd0, thr[c]});
+    for (int i = 0; i < COUNTERS; i++)
+      rdata = rdata | pick(word == W_COUNTERS + 10'(i), count_shown[i]);
   end
 
   always_ff @(posedge clk) begin

@@ -8,11 +8,11 @@ FLOW    := $(MAKE) --no-print-directory -f flow/flow.mk
 
 export TMPDIR := /tmp
 
-PLACED_ODB := build/flow/results/3_1_gpl.odb
+PLACED_ODB := $(abspath build/flow/results/3_1_gpl.odb)
 
-.PHONY: all test function views synth floorplan place grt early floorcheck signoff clean
+.PHONY: all test function views synth floorplan place grt scan cts route final gds early floorcheck signoff reset scan_bad clean
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -26,21 +26,46 @@ function:
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
-views synth floorplan place grt:
+views synth floorplan place grt cts route final gds:
 	$(FLOW) $@
 
 early: synth
-	$(FLOW) build/flow/results/3_1_gpl.odb
+	$(FLOW) $(PLACED_ODB)
 	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
 floorcheck:
-	$(FLOW) check CHECK_DB=$(abspath $(PLACED_ODB))
+	$(FLOW) check CHECK_DB=$(PLACED_ODB)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: grt
-	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) --out build/signoff/tsu
+# The sign-off command runs whole and the own checks run after it, every
+# one of them even when an earlier one fails.
+FINAL_NETLIST := build/flow/results/6_final.v
+
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) --out build/signoff/tsu || status=1; \
+	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim || status=1; \
+	scripts/scan_shift.sh --netlist $(FINAL_NETLIST) $(SCAN_ODB) build/signoff/scan_shift || status=1; \
+	exit $$status
+
+# Scan shift of the stitched database, and of a netlist with one chain cut
+SCAN_ODB := build/flow/results/3_5_scan.odb
+
+scan:
+	$(FLOW) scan
+	scripts/scan_shift.sh $(SCAN_ODB) build/scan_shift
+
+scan_bad: scan
+	sed -f tests/cases/bad_scan.sed build/scan_shift/tsu_scan.v >build/scan_shift/bad_scan.v
+	if scripts/scan_shift.sh --netlist build/scan_shift/bad_scan.v $(SCAN_ODB) build/scan_shift/bad \
+	  >build/scan_shift/bad.log; then echo "scan_shift passed a cut chain"; exit 1; fi
+	cat build/scan_shift/bad.log
+	grep -q "FAIL chain [0-7]:" build/scan_shift/bad.log
+
+reset:
+	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim
 
 clean:
 	rm -rf build/flow build/signoff

@@ -49,9 +49,6 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 # ----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
-export ABC_AREA               = 1
-export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12000
 export SYNTH_MEMORY_MAX_BITS  = 16384
 
@@ -102,10 +99,27 @@ export REPAIR_TNS_PERCENT   = 10
 export REPAIR_TIMING_PASSES = 3
 export TAP_DISTANCE       = 14
 
+# Sites and rows a cell may move in legalization. The placer leaves the band
+# near its density limit, where the default window of 500 sites and 100 rows
+# found no room for some wide scan flops.
+export DPL_MAX_DISPLACEMENT = 2000 400
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 60
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 export GRT_LAYER_ADJUST = 0.45 0.35 0.10 0.10
 export GRT_ITERATIONS   = 10
+
+# ----------------------------------------------------------------------------
+# Detailed route and finishing
+# ----------------------------------------------------------------------------
+export DROUTE_END_ITER = 64
+export FILL_CELLS      = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 export NUM_CORES = 8

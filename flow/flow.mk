@@ -31,8 +31,8 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt ci check paths run clean FORCE
-all: grt
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds ci check paths run clean FORCE
+all: gds
 
 views:     $(FLOW_BUILD)/macros/views.done
 synth:     $(RESULTS)/1_synth.v
@@ -40,6 +40,11 @@ floorplan: $(RESULTS)/2_6_pdn.odb
 gpl_grt:   $(RESULTS)/3_1_grt.odb
 place:     $(RESULTS)/3_4_dpl.odb
 grt:       $(RESULTS)/4_grt.odb
+scan:      $(RESULTS)/3_5_scan.odb
+cts:       $(RESULTS)/4_1_cts.odb
+route:     $(RESULTS)/5_2_route.odb
+final:     $(RESULTS)/6_final.odb
+gds:       $(RESULTS)/6_final.gds
 
 clean:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(FLOW_BUILD)/orfs $(FLOW_BUILD)/macros
@@ -102,6 +107,38 @@ $(eval $(call stage,3_3_timing,$(RESULTS)/3_2_resize.odb,repair_timing))
 $(eval $(call stage,3_4_dpl,$(RESULTS)/3_3_timing.odb,detail_place))
 $(eval $(call stage,3_1_grt,$(RESULTS)/3_1_gpl.odb,global_route,$(OPENROAD_GUI),$(FLOW_DIR)/scripts/fanout_tree.tcl))
 $(eval $(call stage,4_grt,$(RESULTS)/3_4_dpl.odb,global_route,$(OPENROAD_GUI),$(FLOW_DIR)/scripts/fanout_tree.tcl))
+$(eval $(call stage,3_5_scan,$(RESULTS)/3_4_dpl.odb,scan_stitch))
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_5_scan.odb,cts))
+$(eval $(call stage,5_1_grt,$(RESULTS)/4_1_cts.odb,route_global))
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,route_detail))
+$(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final))
+
+# ============================================================================
+# GDS
+# ============================================================================
+# KLayout reads the LEFs relative to the DEF's folder, so the technology
+# file is generated with the results folder as its reference.
+KLAYOUT_TECH := $(FLOW_BUILD)/klayout/klayout.lyt
+
+$(KLAYOUT_TECH): $(RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(KLAYOUT_TECH)
+	klayout -zz \
+	  -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(ADDITIONAL_GDS)" \
+	  -rd config_file= \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 # ============================================================================
 # Checks

@@ -369,6 +369,37 @@ run_checks {
   }
 
   # A chain is followed from scan_in[i] through SCD and Q to scan_out[i].
+  # Buffers and lockup latches on the way are passed, not counted.
+  proc chain_step {net} {
+    set passed {}
+    while {1} {
+      set through ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          return [list flop [$iterm getInst]]
+        }
+        if {([regexp {__(clk)?(dly)?buf|__dlygate} $master] && $pin eq "A")
+            || ([regexp {__dlxtn} $master] && $pin eq "D")} {
+          set through [$iterm getInst]
+        }
+      }
+      if {$through eq "" || [dict exists $passed [$through getName]]} {
+        return [list end $net]
+      }
+      dict set passed [$through getName] 1
+      set output [$through findITerm [expr {[$through findITerm X] ne "NULL" ? "X" : "Q"}]]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        return [list end NULL]
+      }
+    }
+  }
+
   set stitched 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -386,18 +417,18 @@ run_checks {
       set length 0
       set seen {}
       while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set next [$iterm getInst]
-          }
-        }
-        if {$next eq "" || [dict exists $seen [$next getName]]} {
+        lassign [chain_step $net] kind object
+        if {$kind eq "end"} {
+          set net $object
           break
         }
-        dict set seen [$next getName] 1
+        if {[dict exists $seen [$object getName]]} {
+          set net NULL
+          break
+        }
+        dict set seen [$object getName] 1
         incr length
-        set net [[$next findITerm Q] getNet]
+        set net [[$object findITerm Q] getNet]
         if {$net eq "NULL"} {
           break
         }

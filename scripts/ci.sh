@@ -56,9 +56,16 @@ step function signoff run signoff/tsu.toml -j "$jobs" --only lock,design,bench,c
 
 # flow through global placement, with the landing gate on each constraint set
 step flow make --no-print-directory -f flow/flow.mk ci
+mkdir -p build/ci
+
+# four-state reset simulation of the synthesized netlist, and of a bad one
+synth_netlist=build/flow/results/1_synth.v
+step reset scripts/reset_sim.sh "$synth_netlist" build/ci/reset
+sed -f tests/cases/bad_reset.sed "$synth_netlist" >build/ci/bad_reset.v
+step reset_bad_input refuses "FAIL unknown control outputs: ahb_hresp" \
+  scripts/reset_sim.sh build/ci/bad_reset.v build/ci/reset_bad
 
 # legal placement, without repair, for the checks below
-mkdir -p build/ci
 legalize() {
   STAGE_OUT=$PWD/$placed make --no-print-directory -f flow/flow.mk run \
     SCRIPT=flow/scripts/legalize.tcl STAGE_IN="$PWD/build/flow/results/3_1_gpl.odb"

@@ -15,7 +15,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # buffers are legalized, because one left on an SRAM stops the router with
 # GRT-0229. After resize there is nothing to build.
 if {[build_fanout_trees $block $::env(FANOUT_TREE_LIMIT)]} {
-  detailed_placement
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 }
 
 set_routing_layers \

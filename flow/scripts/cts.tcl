@@ -1,0 +1,155 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock pins and repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+# ============================================================================
+# SRAM clock pins off the tree builder
+# ============================================================================
+# The tree builder balances macro sinks on a tree of their own, which
+# clocks the SRAMs well ahead of the registers that read them. Their clock
+# pins are taken off here and hung on the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # The root is the gate or mux behind any buffers, which the tree builder
+    # may remove or rename.
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {__(clk)?(dly)?buf} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      error "clock pin [$inst getName]/$pin has no driver"
+    }
+    lappend macro_clocks [list $iterm [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins held off the tree builder: [llength $macro_clocks]"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_clock_inverters
+
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+# Each pin joins the leaf net of its own clock that has the nearest driver.
+# A leaf net is one that drives no further clock buffer.
+proc clock_leaves {net} {
+  set leaves {}
+  set below 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(clk)?(dly)?buf} [$master getName]]} {
+      set output [[$iterm getInst] findITerm X]
+      if {$output eq "NULL"} {
+        set output [[$iterm getInst] findITerm Y]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set below 1
+        lappend leaves {*}[clock_leaves [$output getNet]]
+      }
+    }
+  }
+  if {!$below} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm driver_name driver_pin
+  set root_name "$driver_name/$driver_pin"
+  set leaves [clock_leaves [[[$block findInst $driver_name] findITerm $driver_pin] getNet]]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set location [driver_location $leaf]
+    if {$location eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $root_name"
+  }
+  $iterm connect $best
+  puts [format "%-40s %-5s on %-40s %7.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+
+# ============================================================================
+# Timing repair on the built tree
+# ============================================================================
+# The constraints are read again so that the port budgets count from the
+# mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage 4_1_cts_before_repair
+
+repair_timing -setup \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(REPAIR_TNS_PERCENT) \
+  -max_passes $::env(REPAIR_TIMING_PASSES)
+repair_timing -hold \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 20
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage 4_1_cts
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,60 @@
+# ============================================================================
+# route_global.tcl : global route, repair on routed wires, antennas
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+set stage [file rootname [file tail $::env(STAGE_OUT)]]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# ============================================================================
+# Route
+# ============================================================================
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
+
+foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route \
+  -congestion_report_file $::env(REPORTS)/${stage}_congestion.rpt \
+  -congestion_iterations $::env(GRT_ITERATIONS) \
+  -allow_congestion \
+  -verbose
+
+estimate_parasitics -global_routing
+report_stage ${stage}_before_repair
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(REPAIR_TNS_PERCENT) \
+  -max_passes $::env(REPAIR_TIMING_PASSES)
+repair_timing -hold \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 20
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS)/${stage}_congestion_repaired.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage $stage
+
+write_db $::env(STAGE_OUT)

@@ -142,7 +142,9 @@ module tsu
   logic [CHANNELS-1:0]    cnt_drop;
   logic                   cnt_merged;
   logic                   cnt_link_in;
-  logic [4:0]             cnt_accepted;
+  localparam int ACCEPT_BITS = 4 * ((COINC_DEPTH + 4) / 4);
+
+  logic [ACCEPT_BITS-1:0] cnt_accept_bits;
   logic                   cnt_hdr_lost;
   logic                   cnt_captures;
   logic                   cnt_trunc;
@@ -171,7 +173,9 @@ module tsu
     .ack_rdata     (ack_rdata)
   );
 
-  tsu_regs u_regs (
+  tsu_regs #(
+    .ACCEPT_BITS (ACCEPT_BITS)
+  ) u_regs (
     .clk             (core_mclk),
     .rst_n           (core_rst_int_n),
     .fab_ok          (fab_ok_core),
@@ -207,7 +211,7 @@ module tsu
     .cnt_drop        (cnt_drop),
     .cnt_merged      (cnt_merged),
     .cnt_link_in     (cnt_link_in),
-    .cnt_accepted    (cnt_accepted),
+    .cnt_accept_bits (cnt_accept_bits),
     .cnt_hdr_lost    (cnt_hdr_lost),
     .cnt_captures    (cnt_captures),
     .cnt_trunc       (cnt_trunc),
@@ -364,7 +368,7 @@ module tsu
     .acc_hdr        (acc_hdr),
     .acc_pop        (acc_pop),
     .cnt_link_in    (cnt_link_in),
-    .cnt_accepted   (cnt_accepted),
+    .cnt_accept_bits (cnt_accept_bits),
     .cnt_hdr_lost   (cnt_hdr_lost)
   );
 

@@ -30,7 +30,7 @@ module tsu_coinc
   input  logic         acc_pop,
 
   output logic         cnt_link_in,
-  output logic [4:0]   cnt_accepted,
+  output logic [4*((DEPTH+4)/4)-1:0] cnt_accept_bits,
   output logic         cnt_hdr_lost
 );
 
@@ -193,26 +193,9 @@ module tsu_coinc
   // --------------------------------------------------------------------------
   // Counts
   // --------------------------------------------------------------------------
-  // The acceptances are counted in groups of four and the group counts are
-  // then added, so the count is not one long chain of incrementers.
-  localparam int GROUPS = (DEPTH + 4) / 4;
-
-  logic [4*GROUPS-1:0] accept_bits;
-  logic [2:0]          group_count [GROUPS];
-
-  assign accept_bits = (4 * GROUPS)'({mark, in_accept});
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign group_count[g] = 3'(accept_bits[4*g])   + 3'(accept_bits[4*g+1])
-                          + 3'(accept_bits[4*g+2]) + 3'(accept_bits[4*g+3]);
-  end
-
-  always_comb begin
-    cnt_accepted = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      cnt_accepted = cnt_accepted + 5'(group_count[g]);
-    end
-  end
+  // The acceptances leave as one bit each. The register file counts them
+  // after its own register, so the count is not on the compare path.
+  assign cnt_accept_bits = (4 * ((DEPTH + 4) / 4))'({mark, in_accept});
 
   assign cnt_hdr_lost = in_valid
                       & ((local_pending[local_ptr] & !(drain & drain_sel[local_ptr]))

@@ -4,7 +4,9 @@
 
 module tsu_regs
   import tsu_pkg::*;
-(
+#(
+  parameter int ACCEPT_BITS = 16
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   fab_ok,
@@ -44,7 +46,7 @@ module tsu_regs
   input  logic [CHANNELS-1:0]    cnt_drop,
   input  logic                   cnt_merged,
   input  logic                   cnt_link_in,
-  input  logic [4:0]             cnt_accepted,
+  input  logic [ACCEPT_BITS-1:0] cnt_accept_bits,
   input  logic                   cnt_hdr_lost,
   input  logic                   cnt_captures,
   input  logic                   cnt_trunc,
@@ -231,8 +233,8 @@ module tsu_regs
     end
     increment[C_MERGED]   = {4'd0, cnt_merged};
     increment[C_LINK_IN]  = {4'd0, cnt_link_in};
-    increment[C_ACCEPTED] = cnt_accepted;
-    increment[C_HDR_LOST] = {4'd0, cnt_hdr_lost};
+    increment[C_ACCEPTED] = '0;
+    increment[C_HDR_LOST] = '0;
     increment[C_CAPTURES] = {4'd0, cnt_captures};
     increment[C_TRUNC]    = {4'd0, cnt_trunc};
     increment[C_TB_JUMPS] = {4'd0, cnt_jumps};
@@ -244,19 +246,36 @@ module tsu_regs
   // select. The select is written as and-or to keep synthesis from sharing
   // one adder behind it.
   logic [31:0] wdata_plus_one;
-  logic [4:0]  accepted_pending;
   logic [31:0] count_shown [COUNTERS];
 
   assign wdata_plus_one = wdata_q + 32'd1;
 
-  // ACCEPTED takes up to 25 a cycle from the end of the coincidence compare.
-  // The increment is registered and added one cycle later, and reads see the
-  // sum, so the count a read returns is unchanged.
+  // ACCEPTED and HDR_LOST come from the end of the coincidence compare.
+  // Their increments are registered and added one cycle later, and reads
+  // see the sum, so the count a read returns is unchanged. ACCEPTED takes
+  // one bit for each acceptance and counts them after the register, in
+  // groups of four.
+  logic [ACCEPT_BITS-1:0] accept_pending_bits;
+  logic                   hdr_lost_pending;
+  logic [4:0]             accepted_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      accepted_pending <= '0;
-    else
-      accepted_pending <= cnt_accepted;
+    if (!rst_n) begin
+      accept_pending_bits <= '0;
+      hdr_lost_pending    <= 1'b0;
+    end else begin
+      accept_pending_bits <= cnt_accept_bits;
+      hdr_lost_pending    <= cnt_hdr_lost;
+    end
+  end
+
+  always_comb begin
+    accepted_pending = '0;
+    for (int g = 0; g < ACCEPT_BITS / 4; g++) begin
+      accepted_pending = accepted_pending
+                       + 5'({2'b00, accept_pending_bits[4*g]}   + {2'b00, accept_pending_bits[4*g+1]}
+                          + {2'b00, accept_pending_bits[4*g+2]} + {2'b00, accept_pending_bits[4*g+3]});
+    end
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
@@ -266,8 +285,11 @@ module tsu_regs
 
     assign written = write_now && word == W_COUNTERS + 10'(i);
 
-    if (i == C_ACCEPTED) begin : g_multi
-      assign count_shown[i]  = count[i] + {27'd0, accepted_pending};
+    if (i == C_ACCEPTED || i == C_HDR_LOST) begin : g_late
+      logic [4:0] pending;
+
+      assign pending         = (i == C_ACCEPTED) ? accepted_pending : {4'd0, hdr_lost_pending};
+      assign count_shown[i]  = count[i] + {27'd0, pending};
       assign written_value   = wdata_q;
       assign counted_value   = count_shown[i];
     end else begin : g_single

@@ -275,14 +275,26 @@ module tsu_timebase
 
   assign jump_decision = load_pending || !ds_near || !error_fits || !above_sum[33] || below_sum[33];
 
-  // P2 = P + 2 x incr
+  // P2 = P + 2 x incr. The fraction carries 0, 1 or 2 into the cycles, and
+  // the three sums and their rollovers are formed beside the fraction add,
+  // so the carry only selects.
   logic [25:0] p2_frac_sum;
-  logic [28:0] p2_cyc_sum;
+  logic [28:0] cyc_step [3];
+  logic [2:0]  roll_step;
+  logic [27:0] cyc_wrapped [3];
   logic        p2_roll;
+  logic [27:0] p2_cyc_next;
 
   assign p2_frac_sum = {2'b00, p_frac} + {1'b0, incr, 1'b0};
-  assign p2_cyc_sum  = {1'b0, p_cyc} + 29'(p2_frac_sum[25:24]);
-  assign p2_roll     = (p2_cyc_sum >= {1'b0, CYCLES_PER_SEC});
+
+  for (genvar k = 0; k < 3; k++) begin : g_step
+    assign cyc_step[k]    = {1'b0, p_cyc} + 29'(k);
+    assign roll_step[k]   = ({1'b0, p_cyc} >= {1'b0, CYCLES_PER_SEC} - 29'(k));
+    assign cyc_wrapped[k] = roll_step[k] ? 28'(cyc_step[k] - {1'b0, CYCLES_PER_SEC}) : cyc_step[k][27:0];
+  end
+
+  assign p2_roll     = roll_step[p2_frac_sum[25:24]];
+  assign p2_cyc_next = cyc_wrapped[p2_frac_sum[25:24]];
 
   logic        s3_valid;
   logic        s3_jump;
@@ -307,7 +319,7 @@ module tsu_timebase
         s3_error <= error_value;
         s3_integ <= integ_sum;
         p2_sec   <= p2_roll ? p_sec_next[39:0] : p_sec;
-        p2_cyc   <= p2_roll ? 28'(p2_cyc_sum - {1'b0, CYCLES_PER_SEC}) : p2_cyc_sum[27:0];
+        p2_cyc   <= p2_cyc_next;
         p2_frac  <= p2_frac_sum[23:0];
         p2_lin   <= p_lin_a + p_lin_b;
         p2_carry <= p2_frac_sum[25:24];

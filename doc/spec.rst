@@ -358,5 +358,9 @@ The testbench's known gaps are listed below.
 * The readout's wait for an unwritten ring word cannot be reached: a
   channel writes one word every cycle while the engine reads at most two
   words every four cycles, so a capture never overtakes the write position.
-* No run uses the scan ports, and the scan chains are not stitched yet, so
-  scan shift has not been simulated.
+* No testbench run uses the scan ports. Scan shift is checked on the
+  stitched netlist by ``scripts/scan_shift.sh``, which flushes a marker and
+  a pattern through all eight chains (zero delay, so it proves connection
+  and order, not hold margins). Reset is checked on a netlist by
+  ``scripts/reset_sim.sh``, a four-state simulation with idle inputs in
+  which no control output may be unknown after the internal resets end.

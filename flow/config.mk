@@ -49,6 +49,14 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 # ----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
+
+# ABC's delay script on Yosys's own adders, without Yosys's first ABC pass.
+# The kit's full-adder map gave ripple chains of fa_1, about 0.5 ns a bit at
+# the slow corner. With the first ABC pass the netlist had 11% fewer cells,
+# but its long paths were 3 to 4 ns slower before placement.
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12000
 export SYNTH_MEMORY_MAX_BITS  = 16384
 

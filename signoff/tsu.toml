@@ -6,10 +6,14 @@ include = "signoff/tsu.limits.toml"
 design  = "designs/tsu.json"
 patience = 4
 
+# A run of the flow in another folder is judged with -D results=FOLDER.
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ---- timing modes
 [[mode]]
@@ -72,6 +76,11 @@ driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
 
 # ---- scan
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 # ============================================================================
 # SRAM clock pins off the tree builder

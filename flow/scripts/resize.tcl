@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
 
 build_fanout_trees $block $::env(FANOUT_TREE_LIMIT)

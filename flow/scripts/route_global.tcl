@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 set stage [file rootname [file tail $::env(STAGE_OUT)]]
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 `tsu` is laid out flat in sky130hd with eight ring SRAMs
 (sky130_sram_2kbyte_1rw1r_32x512_8) and two header SRAMs
 (sky130_sram_1kbyte_1rw1r_32x256_8). ORFS synthesizes the RTL, and the
-scripts in `flow/scripts` take the netlist from floorplan to global route.
+scripts in `flow/scripts` take the netlist from floorplan to GDS.
 Every stage writes its own database under `build/flow/results`.
 
 ## 1 Running the flow
@@ -11,7 +11,8 @@ Every stage writes its own database under `build/flow/results`.
 The flow is run from the repository root with GNU make.
 
     make -f flow/flow.mk place       # synthesis through detailed placement
-    make -f flow/flow.mk grt         # global route and pictures
+    make -f flow/flow.mk gds         # every stage to the GDS
+    make -f flow/flow.mk grt         # global route of the placement and pictures
     make -f flow/flow.mk gpl_grt     # early global route straight after global placement
     make -f flow/flow.mk ci          # synthesis through global placement, then the gate
     make -f flow/flow.mk check       # scripts/check_floorplan.tcl on the placed design
@@ -40,7 +41,24 @@ The stages are listed below with their scripts and databases.
 | Fanout trees, electrical repair | `resize.tcl`, `fanout_tree.tcl` | `3_2_resize.odb` |
 | Setup repair | `repair_timing.tcl` | `3_3_timing.odb` |
 | Detailed placement | `detail_place.tcl` | `3_4_dpl.odb` |
-| Global route | `global_route.tcl` | `4_grt.odb` |
+| Scan chains, by location | `scan_stitch.tcl` | `3_5_scan.odb`, `3_5_scan.chains` |
+| Clock trees, SRAM clock pins, setup and hold repair | `cts.tcl` | `4_1_cts.odb` |
+| Global route, repair on routed wires, antennas | `route_global.tcl` | `5_1_grt.odb` |
+| Detailed route | `route_detail.tcl` | `5_2_route.odb` |
+| Fillers, supply hookup, DEF, netlist, extraction | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef` |
+| GDS (KLayout) | `def2stream.py` of ORFS | `6_final.gds` |
+| Global route of the placement, pictures | `global_route.tcl` | `4_grt.odb` |
+
+Synthesis uses ABC's delay script (`ABC_AREA` = 1) on Yosys's own adders,
+without Yosys's first ABC pass (`-noabc`). Run r05 compares it with the
+flow's default script and full-adder map, which gave 35% fewer cells but
+long paths 9 to 18 ns slower before placement, because every adder became a ripple chain of full-adder cells.
+
+The clock tree stage takes the SRAM clock pins off the tree builder, which
+would balance them on a tree of their own, and hangs each pin on the
+nearest leaf net of its own clock after the tree is built. The SDC is then
+read again with `clock_tree_built` set, so the port budgets count from the
+built tree.
 
 The SRAM Liberty and LEF are read from run-time copies in
 `build/flow/macros`, made by `make_views.py`. The Liberty copy has no

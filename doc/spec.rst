@@ -351,10 +351,12 @@ mid-traffic, with an access in the first cycle after it ends.
 
 The testbench's known gaps are listed below.
 
-* Three mutants survive: the remote store's valid bit of one slot stuck at
+* Four mutants survive: the remote store's valid bit of one slot stuck at
   1 before that slot is first written (its time is then uninitialised), the
-  sub-cycle compare of the merge key stuck at "less" for equal stamps, and
-  the remote store's write pointer without reset.
+  sub-cycle compare of the merge key stuck at "less" for equal stamps, the
+  remote store's write pointer without reset, and one channel's select
+  stuck in the readout's write-count mux at bit 15. That bit is first set
+  after 32,768 words (393 us), far beyond the length of any run.
 * The readout's wait for an unwritten ring word cannot be reached: a
   channel writes one word every cycle while the engine reads at most two
   words every four cycles, so a capture never overtakes the write position.

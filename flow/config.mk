@@ -124,10 +124,15 @@ export CTS_CLUSTER_DIAMETER = 60
 export GRT_LAYER_ADJUST = 0.45 0.35 0.10 0.10
 export GRT_ITERATIONS   = 10
 
+# Repair on the routed wires of 5_1_grt. A run that only has to reach the
+# GDS may set it to 0.
+export GRT_REPAIR       = 1
+
 # ----------------------------------------------------------------------------
 # Detailed route and finishing
 # ----------------------------------------------------------------------------
-export DROUTE_END_ITER = 64
+export DROUTE_END_ITER     = 64
+export DROUTE_ANTENNA_ROUND = 1
 export FILL_CELLS      = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 export NUM_CORES = 8

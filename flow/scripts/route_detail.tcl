@@ -21,7 +21,7 @@ detailed_route \
   -verbose 1
 
 # One more round where the router's own check still finds antennas
-if {[check_antennas]} {
+if {$::env(DROUTE_ANTENNA_ROUND) && [check_antennas]} {
   repair_antennas -iterations 3 -ratio_margin 30
   detailed_route \
     -output_drc $::env(REPORTS)/${stage}_drc.rpt \

@@ -33,21 +33,23 @@ report_stage ${stage}_before_repair
 # ============================================================================
 # Repair on routed wires
 # ============================================================================
-global_route -start_incremental
+if {$::env(GRT_REPAIR)} {
+  global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(REPAIR_TNS_PERCENT) \
-  -max_passes $::env(REPAIR_TIMING_PASSES)
-repair_timing -hold \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent 20
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(REPAIR_TNS_PERCENT) \
+    -max_passes $::env(REPAIR_TIMING_PASSES)
+  repair_timing -hold \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent 20
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS)/${stage}_congestion_repaired.rpt
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS)/${stage}_congestion_repaired.rpt
+}
 
 # ============================================================================
 # Antennas

@@ -52,7 +52,8 @@ The stages are listed below with their scripts and databases.
 Synthesis uses ABC's delay script (`ABC_AREA` = 1) on Yosys's own adders,
 without Yosys's first ABC pass (`-noabc`). Run r05 compares it with the
 flow's default script and full-adder map, which gave 35% fewer cells but
-long paths 9 to 18 ns slower before placement, because every adder became a ripple chain of full-adder cells.
+long paths 9 to 18 ns slower before placement, because every adder became
+a ripple chain of full-adder cells.
 
 The clock tree stage takes the SRAM clock pins off the tree builder, which
 would balance them on a tree of their own, and hangs each pin on the
@@ -73,18 +74,18 @@ The height is 1.5 times the width. The scan area is measured in a scratch
 session, because `scan_replace` picks larger twins than the plain flops
 suggest (`sdfrbp_1` for `dfrtp_1`, `sedfxbp_1` for `edfxtp_1`).
 
-The table below derives the outline of the present netlist (100,680 cells,
-879,516 um2 after synthesis).
+The table below derives the outline of the present netlist (92,061 cells,
+814,566 um2 after synthesis, RTL of commit bb4dee4).
 
 | Quantity | Value |
 |----------|-------|
-| Scan netlist cell area | 1,048,090 um2 |
+| Scan netlist cell area | 966,683 um2 |
 | SRAM area | 2,657,733 um2 |
 | SRAM area with 20 um halo | 3,095,800 um2 |
-| Core area, 1,048,090 / 0.48 + 3,095,800 | 5,279,321 um2 |
-| Core width, (5,279,321 / 1.5)^0.5 | 1,876.0 um |
-| Core, snapped to sites and rows | 1,876.34 x 2,815.20 um |
-| Die, 10 um margin | 1,896.34 x 2,835.20 um |
+| Core area, 966,683 / 0.48 + 3,095,800 | 5,109,724 um2 |
+| Core width, (5,109,724 / 1.5)^0.5 | 1,845.7 um |
+| Core, snapped to sites and rows | 1,845.98 x 2,771.68 um |
+| Die, 10 um margin | 1,865.98 x 2,791.68 um |
 
 The SRAM arrangement alone needs a core of 1,669 um by 2,504 um, so the
 cell area sets the outline.

@@ -188,20 +188,23 @@ module tsu_fe
   logic [8:0]  since;
 
   // The counts for the next cycle go to the readout, which registers them
-  // beside its own judgment logic.
-  // The count is incremented ahead and selected, so the late write strobe
-  // does not enter a carry chain on its way to the readout.
+  // beside its own judgment logic. The count and its successor are both
+  // kept in registers, so the write strobe only selects between them on
+  // the long way to the readout. Formed from one register, synthesis had
+  // merged the strobe into the carry chain.
   logic [23:0] wcnt_plus_one;
 
-  assign wcnt_plus_one = wcnt + 24'd1;
-  assign wcnt_next     = e2_taken ? wcnt_plus_one : wcnt;
+  assign wcnt_next  = e2_taken ? wcnt_plus_one : wcnt;
   assign since_next = (e2_taken && since != 9'd511) ? since + 9'd1 : since;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      wcnt <= '0;
-    else
-      wcnt <= wcnt_next;
+    if (!rst_n) begin
+      wcnt          <= '0;
+      wcnt_plus_one <= 24'd1;
+    end else begin
+      wcnt          <= wcnt_next;
+      wcnt_plus_one <= wcnt_next + 24'd1;
+    end
   end
 
   always_ff @(posedge gclk or negedge fe_rst_n) begin

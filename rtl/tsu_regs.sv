@@ -235,8 +235,8 @@ module tsu_regs
     increment[C_LINK_IN]  = {4'd0, cnt_link_in};
     increment[C_ACCEPTED] = '0;
     increment[C_HDR_LOST] = '0;
-    increment[C_CAPTURES] = {4'd0, cnt_captures};
-    increment[C_TRUNC]    = {4'd0, cnt_trunc};
+    increment[C_CAPTURES] = '0;
+    increment[C_TRUNC]    = '0;
     increment[C_TB_JUMPS] = {4'd0, cnt_jumps};
     increment[C_TB_SNAPS] = {4'd0, cnt_snaps};
   end
@@ -250,22 +250,29 @@ module tsu_regs
 
   assign wdata_plus_one = wdata_q + 32'd1;
 
-  // ACCEPTED and HDR_LOST come from the end of the coincidence compare.
-  // Their increments are registered and added one cycle later, and reads
-  // see the sum, so the count a read returns is unchanged. ACCEPTED takes
-  // one bit for each acceptance and counts them after the register, in
-  // groups of four.
+  // ACCEPTED and HDR_LOST come from the end of the coincidence compare, and
+  // CAPTURES and TRUNC from ro_ready, which arrives late at its port. Their
+  // increments are registered and added one cycle later, and reads see the
+  // sum, so the count a read returns is unchanged. ACCEPTED takes one bit
+  // for each acceptance and counts them after the register, in groups of
+  // four.
   logic [ACCEPT_BITS-1:0] accept_pending_bits;
   logic                   hdr_lost_pending;
+  logic                   captures_pending;
+  logic                   trunc_pending;
   logic [4:0]             accepted_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_pending_bits <= '0;
       hdr_lost_pending    <= 1'b0;
+      captures_pending    <= 1'b0;
+      trunc_pending       <= 1'b0;
     end else begin
       accept_pending_bits <= cnt_accept_bits;
       hdr_lost_pending    <= cnt_hdr_lost;
+      captures_pending    <= cnt_captures;
+      trunc_pending       <= cnt_trunc;
     end
   end
 
@@ -285,10 +292,13 @@ module tsu_regs
 
     assign written = write_now && word == W_COUNTERS + 10'(i);
 
-    if (i == C_ACCEPTED || i == C_HDR_LOST) begin : g_late
+    if (i == C_ACCEPTED || i == C_HDR_LOST || i == C_CAPTURES || i == C_TRUNC) begin : g_late
       logic [4:0] pending;
 
-      assign pending         = (i == C_ACCEPTED) ? accepted_pending : {4'd0, hdr_lost_pending};
+      assign pending = (i == C_ACCEPTED) ? accepted_pending
+                     : (i == C_HDR_LOST) ? {4'd0, hdr_lost_pending}
+                     : (i == C_CAPTURES) ? {4'd0, captures_pending}
+                     :                     {4'd0, trunc_pending};
       assign count_shown[i]  = count[i] + {27'd0, pending};
       assign written_value   = wdata_q;
       assign counted_value   = count_shown[i];

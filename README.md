@@ -13,11 +13,11 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the present floorplan after
-global placement (north up, run r04): eight ring memories in two columns,
-the two header memories in the central band, the front ends along the west
-edge.
+detailed placement with timing repair (north up, run r06): eight ring
+memories in two columns, the two header memories in the central band, the
+front ends along the west edge.
 
-![Placement of the present floorplan](runs/r04_layout.png)
+![Placement of the present floorplan](runs/r06_layout.png)
 
 ## Targets and results
 
@@ -27,21 +27,24 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup | 12.0 ns period, 0.36 ns uncertainty | WNS -9.582 ns after repair_design; that path was shortened since, and no repair has finished on the present netlist | ee3c12b, r02 |
-| Network and fabric clocks | 16.0 and 20.0 ns | not reported separately yet | |
-| Hold | 50 ps at ss and ff | not reached | |
-| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | cdc6f48, bench `workload` |
-| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | cdc6f48, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000) | 100,680 cells, 86,629 without buffers | cdc6f48, CI synthesis |
-| Starting utilization | 48% | 48.1% | bca2a6d, CI placement |
-| Routing | no overflow, met1 to met4 | overflow 101,441 at an early global route | bca2a6d, r04 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -2.988 ns, TNS -203 ns after repair_timing and legalization | bb4dee4, r06 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | not reached | |
+| Network and fabric clocks | 16.0 and 20.0 ns | net_clk met at placement; fab_clk WNS -0.239 ns (AHB read data from `ahb_hsize`) | bb4dee4, r06 |
+| Hold | 50 ps at ss and ff | +0.048 ns after the clock tree, both corners in one session, on the first-pass netlist; not routed | c11e23a, r07 |
+| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | 4c354e0, bench `workload` |
+| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 4c354e0, bench `latency` |
+| Size | about 36,000 cells (32,000 to 40,000) | 92,061 cells, 79,190 without buffers | bb4dee4, r06 |
+| Starting utilization | 48% | 47.8% | bb4dee4, r06 |
+| Routing | no overflow, met1 to met4 | overflow 90,545 at an early global route (default-ABC netlist); 178,353 after the clock tree | 2261a0b, r05; c11e23a, r07 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | not reached | |
-| Sign-off | SIGNOFF PASS | not reached | |
+| Sign-off | SIGNOFF PASS | not reached; the first pass stopped before detailed routing | c11e23a, r07 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
-`signoff` pass, with 27 of 30 mutants caught over all modules and 19 of 20
-in control logic. The open items, each with its figure, are listed in
-`signoff/pending`.
+`signoff` pass, with four mutants surviving (listed in the specification,
+section 10). The scan chains are stitched by location and flushed by
+`scripts/scan_shift.sh`, and `scripts/reset_sim.sh` checks on a netlist
+that no control output is unknown after reset. The open items, each with
+its figure, are listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -71,5 +74,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `.ci/run` | the landing checks (the same as `make test`) |
 | `make function` | lock, design, bench, coverage and mutants by `signoff` |
 | `make place` | synthesis through detailed placement |
+| `make gds` | every stage to the GDS |
 | `make early` | `signoff --early` on the placed database |
-| `make signoff` | every stage to GDS, then the whole sign-off |
+| `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
+| `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations |

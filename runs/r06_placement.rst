@@ -50,16 +50,28 @@ u_coinc to u_regs               1      -0.132    24     u_regs.hdr_lost_pending
 u_timebase to u_timebase        1      -0.008    31     u_timebase.jump
 ==============================  =====  ========  =====  =================================
 
-Wire delay is under 0.21 ns on every worst path, so the misses are logic
-depth, not distance. The two worst groups had a late strobe merged into a
-carry chain by synthesis. Commit 4c354e0 keeps the write count's
+The net delay is under 0.21 ns on every worst path, but repair_design
+drives long wires through chains of repeaters, whose delay counts as cell
+delay. The two worst groups had a late strobe merged into a carry chain by
+synthesis. Commit 4c354e0 keeps the write count's
 successor in a register, so the strobe only selects, and registers the
 CAPTURES and TRUNC increments like ACCEPTED and HDR_LOST.
 
-The merge output takes the winner's record through an and-or of the pop
-vector, whose 169-bit fanout follows the loop. The readout takes the ring's
-read data through the channel select before its register, and the SRAM's
-typical-only view carries a 10% derate. Neither is changed yet.
+The worst merge path runs from a queue's read pointer through the head
+select and the winner's and-or to the output register. Its head select
+leaves at 8.02 ns and passes 15 repeaters (4.45 ns) before the register:
+the placer has put that queue's slots about 2 mm from the output register,
+near its front end. The readout takes the ring's read data through the
+channel select before its register, and the SRAM's typical-only view
+carries a 10% derate. Neither is changed yet. Keeping the merge in the band
+(a region for u_merge) is the next placement step.
+
+::
+
+    u_merge.g_queue[1].rd_ptr[0]/Q        1.153
+    head select (buffer tree, muxes)      8.019
+    wire2072 ... wire2058 (15 repeaters) 12.464
+    u_merge.out_ev[69]/D                 12.784   required 10.864   slack -1.919
 
 The picture shows the legalized placement, north up.
 

@@ -21,6 +21,7 @@ r04    bca2a6d  early global route  --        --          --      101,441    -- 
 r05    2261a0b  early global route  -19.581   -11,608     +0.068  90,545     --   793,979
 r06    bb4dee4  detailed placement  -2.988    -203        +0.059  --         --   814,566
 r07    c11e23a  global route        -23.641   -13,166     -0.493  178,353    --   793,979
+r08    4c354e0  detailed placement  -2.380    -269        +0.069  --         --   819,938
 =====  =======  ==================  ========  ==========  ======  =========  ===  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -33,7 +34,7 @@ repair.
 
 The WNS of r05 is that of its default-ABC netlist after ``repair_design``
 on the early placement. The areas of r05 to r07 are those of the
-synthesized netlists. r06 is timed after ``repair_timing`` and
-legalization, with ideal clocks. r07 took the default-ABC netlist through
+synthesized netlists. r06 and r08 are timed after ``repair_timing``
+and legalization, with ideal clocks. r07 took the default-ABC netlist through
 scan stitching and the clock tree, and its timing and overflow are those
 of the global route after the tree, before any repair on the routed wires.

@@ -27,14 +27,14 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -2.988 ns, TNS -203 ns after repair_timing and legalization | bb4dee4, r06 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -2.380 ns, TNS -269 ns after repair_timing and legalization | 4c354e0, r08 |
 | Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | not reached | |
-| Network and fabric clocks | 16.0 and 20.0 ns | net_clk met at placement; fab_clk WNS -0.239 ns (AHB read data from `ahb_hsize`) | bb4dee4, r06 |
+| Network and fabric clocks | 16.0 and 20.0 ns | net_clk met at placement; fab_clk WNS -0.624 ns (AHB address capture enable from the ports) | 4c354e0, r08 |
 | Hold | 50 ps at ss and ff | +0.048 ns after the clock tree, both corners in one session, on the first-pass netlist; not routed | c11e23a, r07 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | 4c354e0, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 4c354e0, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000) | 92,061 cells, 79,190 without buffers | bb4dee4, r06 |
-| Starting utilization | 48% | 47.8% | bb4dee4, r06 |
+| Size | about 36,000 cells (32,000 to 40,000) | 92,025 cells, 79,259 without buffers | 4c354e0, r08 |
+| Starting utilization | 48% | 47.9% | 4c354e0, r08 |
 | Routing | no overflow, met1 to met4 | overflow 90,545 at an early global route (default-ABC netlist); 178,353 after the clock tree | 2261a0b, r05; c11e23a, r07 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | not reached | |
 | Sign-off | SIGNOFF PASS | not reached; the first pass stopped before detailed routing | c11e23a, r07 |

@@ -44,12 +44,15 @@ the nearest leaves of their own clocks, up to 1,019 um away.
 
 The global route after the tree overflowed by 178,353 (met1 39,394, met2
 88,458, met3 20,608, met4 29,893), with met2 at 100.7% of its capacity and
-11.07 m of wire. Antenna repair placed 6,955 diodes.
+11.07 m of wire. Antenna repair placed 6,955 diodes, and the incremental
+global route of the 24,217 nets that they touched ran for 100 minutes
+without finishing and was stopped.
 
 3 Not reached
 =============
 
 Detailed routing, the GDS and the sign-off run were not reached in this
-run. The overflow is far beyond what detailed routing can clear, and the
+run. An earlier attempt with the repair on the routed wires switched on
+was stopped after 40 minutes in ``repair_design``. The overflow is far beyond what detailed routing can clear, and the
 timing far from closure, so the next work is the size and placement of
 the logic (runs r04 to r06) and the clock-gate tree, before another pass.

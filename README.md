@@ -43,10 +43,10 @@ The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with four mutants surviving (listed in the specification,
 section 10). The scan chains are stitched by location (run r07).
 `scripts/scan_shift.sh` flushed all eight chains of a stitched netlist of
-the RTL of commit 3997010 and fails on a cut chain; it has not run on a
-routed netlist. `scripts/reset_sim.sh` checks that no control output is
-unknown after reset, and runs in CI on the synthesized netlist. The open items, each with
-its figure, are listed in `signoff/pending`.
+the RTL of commit 2261a0b (17,254 flops) and fails on a cut chain. It has
+not run on a routed netlist. `scripts/reset_sim.sh` checks that no control
+output is unknown after reset, and runs in CI on the synthesized netlist.
+The open items, each with its figure, are listed in `signoff/pending`.
 
 ## Layout of the repository
 

@@ -51,7 +51,34 @@ the readout's channel select lead. Synthesis merged the write strobe into
 the new successor register's increment as well (-1.558 ns inside a front
 end).
 
-3 Not checked
+3 Outline, utilization and scan
+===============================
+
+The placed database was then stitched by ``scan_stitch.tcl`` and measured
+by ``scripts/check_floorplan.tcl``. The table gives the figures.
+
+=========================================  ==================================
+Quantity                                   Value
+=========================================  ==================================
+Die                                        1,868.74 x 2,794.40 um
+Core                                       1,848.28 x 2,771.68 um
+Utilization, scan netlist (plan's terms)   48.0% (973,977 over 2,027,041 um2)
+Placed density after repair                60.1%
+Placed cells, taps aside                   107,504 (1,218,195 um2)
+Well taps                                  26,575
+Scan chains                                8, of 2,182 and 2,183 flops
+Lockup latches                             2 (chain 0: fab to net, net to core)
+=========================================  ==================================
+
+The floorplan check passed every item (utilization, macros, pins, layers,
+scan flops and all eight chains from ``scan_in`` to ``scan_out``).
+``scripts/scan_shift.sh`` flushed all eight chains of this netlist
+(compile 10 s, simulation 237 s), 65 or 66 bits compared per chain, none
+wrong. With one scan input tied low by ``tests/cases/bad_scan.sed`` the
+same run reported ``FAIL chain 0: 2182 flops, 66 bits compared, 31 wrong``
+and exited with 1.
+
+4 Not checked
 =============
 
 The placement target (WNS within 0.6 ns of the period) is not met. No

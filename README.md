@@ -41,10 +41,10 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with four mutants surviving (listed in the specification,
-section 10). The scan chains are stitched by location (run r07).
-`scripts/scan_shift.sh` flushed all eight chains of a stitched netlist of
-the RTL of commit 2261a0b (17,254 flops) and fails on a cut chain. It has
-not run on a routed netlist. `scripts/reset_sim.sh` checks that no control
+section 10). The scan chains are stitched by location, and
+`scripts/scan_shift.sh` flushed all eight chains (2,182 and 2,183 flops)
+of the placed and stitched netlist of commit 4c354e0 and fails on a cut
+chain (run r08). It has not run on a routed netlist. `scripts/reset_sim.sh` checks that no control
 output is unknown after reset, and runs in CI on the synthesized netlist.
 The open items, each with its figure, are listed in `signoff/pending`.
 

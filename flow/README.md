@@ -114,14 +114,17 @@ met2 and met4 (vertical).
 | West strip | remainder | front ends, merge queues, vertical buses | 392 um |
 
 The west strip is wider than the front ends need (about 0.25 mm2 of cells),
-but it carries every vertical bus between the front ends and the band: the
-transport buses (4 x 162 bits from each half), the timebase broadcast (240
-bits), the channel settings and the write counts toward the readout. Across
-the top and bottom edges of the band these need about 1,100 vertical
-tracks. At 2.4 vertical tracks per um after the router's reserve, the west
-strip offers 940 and all three vertical corridors together 1,220. Moving
-width from the west strip into the channels therefore raises the overflow,
-as the early routes in the table below show.
+but it carries every vertical bus between the front ends and the band. Up
+to commit 3997010 these were the transport buses (4 x 162 bits from each
+half), a 240-bit time broadcast, the channel settings and the write counts
+toward the readout, about 1,100 vertical tracks across the top and bottom
+edges of the band. At 2.4 vertical tracks per um after the router's
+reserve, the west strip offers 940 and all three vertical corridors
+together 1,220. Moving width from the west strip into the channels
+therefore raised the overflow, as the early routes in the table below
+show. Since that commit a front end sends 42 bits and the broadcast is
+gone, so about 380 wires cross each band edge (4 x 42 transport, 4 x 33
+write counts, 4 x 20 settings).
 
 Over the rings, 72% of the overflowing vertical wires belonged to unnamed
 logic nets. The placer had spread band logic into the horizontal channels,
@@ -131,7 +134,7 @@ columns, which keeps that logic in the band and the west strip and leaves
 the channels to the ring ports.
 
 The table below gives the early route (10 overflow iterations) of each
-floorplan on the present netlist.
+floorplan on the netlist of commit cdc6f48 (run r04).
 
 | Floorplan | met1 | met2 | met3 | met4 | Total | Wire length |
 |-----------|------|------|------|------|-------|-------------|

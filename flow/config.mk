@@ -100,6 +100,7 @@ export CLOCK_LAYER_MIN   = met3
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.55
 export GPL_TIMING_DRIVEN  = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export FANOUT_TREE_LIMIT  = 200
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -15,6 +15,13 @@ if {$::env(GPL_TIMING_DRIVEN)} {
   set mode [list -timing_driven]
 }
 
+# Routability-driven mode inflates cells where its route estimate is full.
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend mode -routability_driven
+} else {
+  lappend mode -disable_routability_driven
+}
+
 global_placement \
   -density $::env(PLACE_DENSITY) \
   {*}$mode \

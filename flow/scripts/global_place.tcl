@@ -16,10 +16,10 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 
 # Routability-driven mode inflates cells where its route estimate is full.
+# It is off unless asked for (the help lists -disable_routability_driven,
+# but this build's command refuses it).
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend mode -routability_driven
-} else {
-  lappend mode -disable_routability_driven
 }
 
 global_placement \

@@ -101,7 +101,7 @@ $(eval $(call stage,2_3_pins,$(RESULTS)/2_2_macros.odb,pin_place))
 $(eval $(call stage,2_4_tapcell,$(RESULTS)/2_3_pins.odb,tapcell))
 $(eval $(call stage,2_5_scan,$(RESULTS)/2_4_tapcell.odb,scan_replace))
 $(eval $(call stage,2_6_pdn,$(RESULTS)/2_5_scan.odb,pdn))
-$(eval $(call stage,3_1_gpl,$(RESULTS)/2_6_pdn.odb,global_place))
+$(eval $(call stage,3_1_gpl,$(RESULTS)/2_6_pdn.odb,global_place,,$(FLOW_DIR)/scripts/fanout_tree.tcl))
 $(eval $(call stage,3_2_resize,$(RESULTS)/3_1_gpl.odb,resize,,$(FLOW_DIR)/scripts/fanout_tree.tcl $(FLOW_DIR)/scripts/dont_use.tcl))
 $(eval $(call stage,3_3_timing,$(RESULTS)/3_2_resize.odb,repair_timing,,$(FLOW_DIR)/scripts/dont_use.tcl))
 $(eval $(call stage,3_4_dpl,$(RESULTS)/3_3_timing.odb,detail_place,,$(FLOW_DIR)/scripts/dont_use.tcl))
@@ -110,7 +110,11 @@ $(eval $(call stage,4_grt,$(RESULTS)/3_4_dpl.odb,global_route,$(OPENROAD_GUI),$(
 $(eval $(call stage,3_5_scan,$(RESULTS)/3_4_dpl.odb,scan_stitch))
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_5_scan.odb,cts,,$(FLOW_DIR)/scripts/dont_use.tcl))
 $(eval $(call stage,5_1_grt,$(RESULTS)/4_1_cts.odb,route_global,,$(FLOW_DIR)/scripts/dont_use.tcl))
-$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,route_detail))
+# Detailed routing may take more threads than the other stages; its result
+# does not depend on their number.
+ROUTE_CORES ?= $(NUM_CORES)
+OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -threads $(ROUTE_CORES) -exit
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,route_detail,$(OPENROAD_ROUTE)))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final))
 
 # ============================================================================

@@ -74,8 +74,11 @@ export SOUTH_STRIP      = 80
 export COLUMN_CHANNEL   = 80
 export EAST_STRIP       = 40
 export WEST_STRIP_MIN   = 120
-export MOUTH_LENGTH     = 0
-export CHANNEL_BLOCKAGE = 1
+# Soft blockages only at the mouths of the row channels, as the plan has it.
+# Blocking the whole row channels and strips (CHANNEL_BLOCKAGE 1) left the
+# route's overflow where it was and the placed slack lower (run r15).
+export MOUTH_LENGTH     = 40
+export CHANNEL_BLOCKAGE = 0
 
 # Orientation by channel 0 to 7, then by header slot
 export RING_ORIENT   = MX MX MX MX R0 R0 R0 R0
@@ -98,15 +101,21 @@ export CLOCK_LAYER_MIN   = met3
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+# Routability-driven, then timing-driven after the buffer trees of the
+# giant nets (global_place.tcl). In r15 this placed at -1.567 ns and routed
+# with 162,125 overflow, against -8.173 ns and 246,373 with neither mode.
 export PLACE_DENSITY      = 0.55
-export GPL_TIMING_DRIVEN  = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_OVERFLOW = 30
 export FANOUT_TREE_LIMIT  = 200
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0
-export REPAIR_TNS_PERCENT   = 10
-export REPAIR_TIMING_PASSES = 3
+# Setup repair on every failing endpoint, up to 20 passes: on the placement
+# of r15's trial tD this took the WNS from -1.567 to -0.647 ns, where
+# 10% of the endpoints and 3 passes had stopped.
+export REPAIR_TNS_PERCENT   = 100
+export REPAIR_TIMING_PASSES = 20
 export TAP_DISTANCE       = 14
 
 # Sites and rows a cell may move in legalization. The placer leaves the band
@@ -137,4 +146,5 @@ export DROUTE_END_ITER     = 64
 export DROUTE_ANTENNA_ROUND = 1
 export FILL_CELLS      = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
-export NUM_CORES = 8
+# Threads of every OpenROAD stage. Results repeat only at the same count.
+export NUM_CORES = 7

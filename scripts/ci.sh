@@ -54,8 +54,11 @@ placed=build/ci/3_1_legal.odb
 # function: lock, design, bench, coverage and mutants
 step function signoff run signoff/tsu.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# flow through global placement, with the landing gate on each constraint set
-step flow make --no-print-directory -f flow/flow.mk ci
+# flow through global placement, with the landing gate on each constraint set.
+# The timing-driven second placement (GPL_TIMING_DRIVEN) is left out here: it
+# adds over an hour, and the checks below (constraints, taps, macros, pins,
+# supplies, chains) do not depend on where the placer puts the cells.
+step flow make --no-print-directory -f flow/flow.mk ci GPL_TIMING_DRIVEN=0
 mkdir -p build/ci
 
 # four-state reset simulation of the synthesized netlist, and of a bad one

@@ -21,7 +21,8 @@ The flow is run from the repository root with GNU make.
 A stage is rerun when the hash of its inputs changes (input database or
 netlist, its script, the settings file, `load.tcl`, `report.tcl` and the SDC
 files). The stamps are kept in `build/flow/stamps`. Each OpenROAD run uses
-8 threads. A trial floorplan is run in a build folder of its own, with
+7 threads (`NUM_CORES`), and the detailed route `ROUTE_CORES` (the same
+unless set on the command line). A trial floorplan is run in a build folder of its own, with
 `FLOW_BUILD` and `FLOW_CONFIG` pointing at that folder and at a copy of
 `config.mk`, so that its stamps hash its own settings.
 

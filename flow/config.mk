@@ -111,11 +111,11 @@ export GPL_TIMING_OVERFLOW = 30
 export FANOUT_TREE_LIMIT  = 200
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0
-# Setup repair on every failing endpoint, up to 20 passes: on the placement
-# of r15's trial tD this took the WNS from -1.567 to -0.647 ns, where
-# 10% of the endpoints and 3 passes had stopped.
+# Setup repair on every failing endpoint, up to 60 passes: on the placement
+# of r15's trial tD, 20 passes took the WNS from -1.567 to -0.647 ns, where
+# 10% of the endpoints and 3 passes had stopped, and 40 more to -0.286 ns.
 export REPAIR_TNS_PERCENT   = 100
-export REPAIR_TIMING_PASSES = 20
+export REPAIR_TIMING_PASSES = 60
 export TAP_DISTANCE       = 14
 
 # Sites and rows a cell may move in legalization. The placer leaves the band

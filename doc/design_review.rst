@@ -72,8 +72,10 @@ C8    Registers on a gated clock never see    medium    None in the RTL, because
       the reset in simulation when it is                reset asynchronously. The four-state    specification, section 10
       asserted from time zero.                          reset simulation starts from unknown
                                                         values and does see it.
-C9    At 48% utilization the cells fill 86%   high      Open. Listed in ``signoff/pending``     runs r09 and r10
-      of the rows left outside the ring                 with the figures.
-      channels after repair, and the route
-      overflows.
+C9    At 48% utilization the cells fill 86%   high      Open. Opening the row channels left     runs r09, r10 and r15
+      of the rows left outside the ring                 the overflow as it was, and no router
+      channels after repair, and the route              reserve removes it. Timing-driven
+      overflows. The vertical layers carry              placement cut it by a third. Listed
+      97 to 108% of their capacity.                     in ``signoff/pending`` with the
+                                                        figures.
 ====  ======================================  ========  ======================================  ===========================

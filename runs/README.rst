@@ -28,6 +28,8 @@ r11    9d65b3c  detailed placement  -1.891    -102        +0.063  --         -- 
 r12    99671fc  detailed placement  -3.049    -136        +0.061  --         --   855,179
 r13    6a3556e  detailed placement  -2.577    -76         +0.061  --         --   855,179
 r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    --   853,491
+r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --   853,491
+r16    0ffcbaa  detailed placement  -0.496    -1.477      +0.060  --         --   853,491
 =====  =======  ==================  ========  ==========  ======  =========  ===  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -55,3 +57,14 @@ of the global route. r13 placed the netlist of r12 (RTL of 99671fc) with the
 after legalization) and went on with the stages of e89bf3c through the
 clock tree and a global route without repair. Its figures are those of
 that route. The areas of r09 to r14 are those of the synthesized netlists.
+
+r15 is a set of placement trials on the netlist of r14 (record r15). Its
+row gives trial tD, the routability-driven and timing-driven placement with
+open row channels (settings of e048951 with those options set): timing
+after the flow's repair and legalization, and the overflow of a global
+route of that placement, before scan stitching and the clock tree. Two
+longer setup repairs on that placement reached -0.647 and -0.286 ns.
+
+r16 is the committed flow of 0ffcbaa from a clean checkout through
+detailed placement (record r16). Its placement repeats trial tD of r15,
+with a setup repair of up to 60 passes on every failing endpoint.

@@ -13,12 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the present floorplan after
-detailed placement with timing repair (north up, run r14, RTL of 6a3556e,
-stages of e89bf3c):
+detailed placement with timing repair (north up, run r16, RTL of 6a3556e,
+stages of 0ffcbaa):
 eight ring memories in two columns, the two header memories in the central
 band, the front ends along the west edge.
 
-![Placement of the present floorplan](runs/r14_layout.png)
+![Placement of the present floorplan](runs/r16_layout.png)
 
 ## Targets and results
 
@@ -28,15 +28,15 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -1.891 ns, TNS -102 ns after repair_timing and legalization; -9.243 ns on the present RTL, where legalization left 487 slew faults | 9d65b3c, r11; 6a3556e, r14 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | not reached; -10.657 ns at the global route after the tree | e89bf3c, r14 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.496 ns, TNS -1.477 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | 0ffcbaa, r16 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | not reached; -6.266 ns at a global route after the tree on a placement without the timing-driven pass | de19cee, r15 (trial tC) |
 | Network and fabric clocks | 16.0 and 20.0 ns | met at placement | 9d65b3c, r11 |
-| Hold | 50 ps at ss and ff | -0.469 ns at the global route after the tree (a lockup latch's scan path), both corners in one session; not routed | e89bf3c, r14 |
+| Hold | 50 ps at ss and ff | +0.060 ns at placement with ideal clocks (r16); -1.041 ns at a global route after the tree on a placement without the timing-driven pass (a lockup latch's scan path), both corners in one session; not routed | 0ffcbaa, r16; de19cee, r15 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | 6a3556e, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 6a3556e, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 98,417 cells, 84,766 without buffers | 6a3556e, r14 |
 | Starting utilization | 48% | 47.9% | 6a3556e, r14 |
-| Routing | no overflow, met1 to met4 | overflow 122,622 at an early global route (r09), 328,697 after the clock tree | c618fbc, r09; e89bf3c, r14 |
+| Routing | no overflow, met1 to met4 | overflow 162,125 at a global route of the timing-driven placement, before the tree (r15, trial tD); 106,222 on another placement even with no layer reserve; the vertical layers carry 97 to 108% of their capacity | e048951, r15 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | not reached | |
 | Sign-off | SIGNOFF PASS | not reached; the second pass stopped in the first iteration of detailed routing | 45aebb8, r10 |
 

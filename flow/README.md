@@ -148,9 +148,21 @@ which these SRAMs routed without overflow. Rows within 20 um of an SRAM are
 cut, so no cell or tap lies in the halo, and soft blockages cover the
 column channel beside each ring row and the gap between the header SRAMs.
 `MOUTH_LENGTH` adds soft blockages at the west mouth of each horizontal
-channel and where it crosses the column channel, and is 0 at present.
+channel and where it crosses the column channel, and is 40 um at present.
 With `CHANNEL_BLOCKAGE` the placer packs the band and the west strip to a
-uniform 81% (70% without), counting the one-site padding.
+uniform 81% (71% without), counting the one-site padding.
+
+`CHANNEL_BLOCKAGE` is 0 at present. On the netlist of 6a3556e, with repair
+and a global route of the legal placement (run r15), the blocked channels
+routed with 246,373 overflow and the open ones with 258,059, both far from
+zero, and the open channels placed better once the placer ran its
+routability- and timing-driven modes (`GPL_ROUTABILITY_DRIVEN`,
+`GPL_TIMING_DRIVEN`): -1.567 ns after the flow's repair and 162,125
+overflow. The timing-driven pass is a second global placement after the
+reset and scan enable trees are built on the first, because its repair
+inside the placer stalls on nets of thousands of loads. It keeps the
+buffers of that repair, and global placement takes about 85 minutes with
+7 threads. CI places without it (`scripts/ci.sh`).
 
 The placed SRAMs of the present run are listed below (lower left corner,
 um).

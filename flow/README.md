@@ -155,10 +155,10 @@ uniform 81% (71% without), counting the one-site padding.
 `CHANNEL_BLOCKAGE` is 0 at present. On the netlist of 6a3556e, with repair
 and a global route of the legal placement (run r15), the blocked channels
 routed with 246,373 overflow and the open ones with 258,059, both far from
-zero, and the open channels placed better once the placer ran its
-routability- and timing-driven modes (`GPL_ROUTABILITY_DRIVEN`,
-`GPL_TIMING_DRIVEN`): -1.567 ns after the flow's repair and 162,125
-overflow. The timing-driven pass is a second global placement after the
+zero. With the open channels and the placer's routability- and
+timing-driven modes (`GPL_ROUTABILITY_DRIVEN`, `GPL_TIMING_DRIVEN`) the
+placement reached -1.567 ns after the flow's repair and 162,125 overflow.
+The blocked channels were not tried with those modes. The timing-driven pass is a second global placement after the
 reset and scan enable trees are built on the first, because its repair
 inside the placer stalls on nets of thousands of loads. It keeps the
 buffers of that repair, and global placement takes about 85 minutes with

@@ -29,7 +29,7 @@ r12    99671fc  detailed placement  -3.049    -136        +0.061  --         -- 
 r13    6a3556e  detailed placement  -2.577    -76         +0.061  --         --   855,179
 r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    --   853,491
 r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --   853,491
-r16    0ffcbaa  detailed placement  -0.496    -1.477      +0.060  --         --   853,491
+r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --   853,491
 =====  =======  ==================  ========  ==========  ======  =========  ===  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -66,5 +66,6 @@ route of that placement, before scan stitching and the clock tree. Two
 longer setup repairs on that placement reached -0.647 and -0.286 ns.
 
 r16 is the committed flow of 0ffcbaa from a clean checkout through
-detailed placement (record r16). Its placement repeats trial tD of r15,
-with a setup repair of up to 60 passes on every failing endpoint.
+detailed placement and a global route of the placement (record r16). Its
+placement repeats trial tD of r15, with a setup repair of up to 60 passes
+on every failing endpoint. Its timing is that of the legal placement.

@@ -1,12 +1,12 @@
-===============================================
+================================================
 r16 The committed placement flow from a checkout
-===============================================
+================================================
 
 1 Run
 =====
 
 A clean checkout of commit 0ffcbaa was taken through detailed placement
-(``make place``) with its settings: routability-driven and timing-driven
+and a global route of the placement (``make place grt``) with its settings: routability-driven and timing-driven
 global placement with open row channels, setup repair on every failing
 endpoint for up to 60 passes, 7 threads. The synthesized netlist of the
 RTL of 6a3556e was copied in with its stamp, since the RTL and synthesis
@@ -39,9 +39,17 @@ The picture shows the placement (north up; cells grey, SRAMs dark).
 
 .. image:: r16_layout.png
 
-3 Not run
+3 Global route
+==============
+
+``make grt`` then routed the legal placement globally (ten overflow
+iterations, before scan stitching and the clock tree): 162,338 overflow
+(met1 23,699, met2 96,774, met3 10,884, met4 30,981) and 11.98 m of wire,
+with met2 at 108.1%. The overflow lies over the whole logic area, not only
+at the macro edges and the east edge, as in r15.
+
+4 Not run
 =========
 
-The run stopped at detailed placement. Scan stitching, the clock tree and
-the global route of this placement were not run. The overflow of trial
-tD's placement (162,125, record r15) stands for it until then.
+Scan stitching, the clock tree and the route after them were not run on
+this placement.

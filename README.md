@@ -36,7 +36,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 6a3556e, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 98,417 cells, 84,766 without buffers | 6a3556e, r14 |
 | Starting utilization | 48% | 47.9% | 6a3556e, r14 |
-| Routing | no overflow, met1 to met4 | overflow 162,125 at a global route of the timing-driven placement, before the tree (r15, trial tD); 106,222 on another placement even with no layer reserve; the vertical layers carry 97 to 108% of their capacity | e048951, r15 |
+| Routing | no overflow, met1 to met4 | overflow 162,338 at a global route of the placement, before the tree; 106,222 on another placement even with no layer reserve (r15); the vertical layers carry 97 to 108% of their capacity | 0ffcbaa, r16; de19cee, r15 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | not reached | |
 | Sign-off | SIGNOFF PASS | not reached; the second pass stopped in the first iteration of detailed routing | 45aebb8, r10 |
 

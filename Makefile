@@ -10,9 +10,9 @@ export TMPDIR := /tmp
 
 PLACED_ODB := $(abspath build/flow/results/3_1_gpl.odb)
 
-.PHONY: all test function views synth floorplan place grt scan cts route final gds early floorcheck signoff reset scan_bad clean
+.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff reset scan_bad clean
 
-all: gds
+all: handoff
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -26,7 +26,7 @@ function:
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
-views synth floorplan place grt cts route final gds:
+views synth floorplan place grt cts route final gds handoff:
 	$(FLOW) $@
 
 early: synth

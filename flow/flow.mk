@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : tsu physical flow, synthesis through global route
+# flow.mk : tsu physical flow, synthesis through the hand-off views
 # ============================================================================
 # Run from the repository root:  make -f flow/flow.mk place
 
@@ -31,8 +31,8 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds ci check paths run clean FORCE
-all: gds
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff ci check paths run clean FORCE
+all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
 synth:     $(RESULTS)/1_synth.v
@@ -143,6 +143,25 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(KLAYOUT_TECH)
 	  -rd tech_file=$(KLAYOUT_TECH) \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# A timing model for each corner, each in a session of its own, and the
+# abstract LEF with the slow one
+HANDOFF := $(FLOW_BUILD)/handoff
+
+$(HANDOFF)/tsu_%.lib: $(RESULTS)/6_final.odb $(FLOW_DIR)/scripts/handoff.tcl $(FLOW_DIR)/constraints/tsu_func.sdc
+	mkdir -p $(HANDOFF)
+	STAGE_IN=$< HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(FLOW_DIR)/constraints/tsu_func.sdc \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+
+handoff: $(HANDOFF)/tsu_slow.lib $(HANDOFF)/tsu_fast.lib $(RESULTS)/6_final.gds
+	test -s $(HANDOFF)/tsu.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tsu.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tsu.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tsu.spef
+	cp $(FLOW_DIR)/constraints/tsu_func.sdc $(FLOW_DIR)/constraints/tsu_shift.sdc $(HANDOFF)/
 
 # ============================================================================
 # Checks

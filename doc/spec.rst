@@ -351,16 +351,30 @@ mid-traffic, with an access in the first cycle after it ends.
 
 The testbench's known gaps are listed below.
 
-* Five mutants survive on the RTL of commit 6a3556e: the remote store's
-  valid bit of one slot stuck at 1 before that slot is first written (its
-  time is then uninitialised), the sub-cycle compare of the merge key stuck
-  at "less" for equal stamps, the remote store's write pointer without
-  reset, one channel's select stuck in the readout's write-count mux at
-  bit 15, and bit 2 of the readout's state stuck at 1 in the decode of RL.
-  Bit 15 of the write count is first set after 32,768 words (393 us), far
-  beyond the length of any run. The last mutant also judges a ring word in
-  the header state HA, and no run shows a difference at the ports. Whether
-  any input sequence does was not analysed.
+* Two of the 50 drawn mutants survive on the RTL of commit 6a3556e. From
+  the states that a simulation starts in, neither can change a port or a
+  register that the bus reads, by the arguments below. They were reasoned
+  from the RTL and not proved by a tool.
+
+  - Bit 2 of the readout's state stuck at 1 in the decode of RL makes the
+    state HA judge a ring word as well. HA always goes on to HB. A word
+    judged there is never loaded, because the load uses separate decodes
+    of RL and RH. The truncation flag that it may set is cleared in HB and
+    read only in ST, the ring address that it may step is loaded again in
+    SH0, and the ring's clock enable is already asserted in HA.
+  - The remote store's write pointer without reset leaves the pointer
+    where it was, while the reset clears every valid bit. The store then
+    holds the same primitives rotated by that pointer, and a match asks
+    only whether any live entry lies in the window, so the result is the
+    same. A pointer of 12 to 15 at power-up, which no simulation start
+    reaches, would drop up to four primitives after the first reset.
+
+* State at power-up, before the first reset, is not specified. A mutant
+  that only changes that state cannot be seen by the testbench.
+* In most runs the header FIFO stays full (the ``timebase`` run loses 6,955
+  headers for 753 captures), so most captures read ring words that have
+  already been overwritten. No run takes a ring position past 2^16, so
+  bits 16 to 23 of the write count and its wrap are not exercised.
 * Registers on a gated clock are not reset in simulation when the reset is
   asserted from time zero, because the gate holds the clock low during
   reset and the reset input has no falling edge. They start at zero in

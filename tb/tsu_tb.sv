@@ -1976,6 +1976,32 @@ module tsu_tb;
     finish_run();
   endtask
 
+  // Two heads with equal stamps, the higher channel with the smaller sub.
+  // In mode 1 the lower channel, in mode 2 the higher one, has an earlier
+  // event that leaves in the cycle in which both heads arrive, so the heads
+  // are ordered while one of the two queues pops.
+  task automatic tie_case(input int low, input int high, input int mode);
+    int     t;
+    event_t e_low;
+    event_t e_high;
+    t = cyc + 4;
+    if (mode == 1)
+      schedule_pulse(low, t - 1, 0, 1500);
+    if (mode == 2)
+      schedule_pulse(high, t - 1, 0, 1500);
+    schedule_pulse(low, t, 0, 330);
+    schedule_pulse(high, t, 0, 2500);
+    event_at(high, t, e_high);
+    event_at(low, t, e_low);
+    if (e_high.stamp != e_low.stamp || e_high.sub >= e_low.sub)
+      fail($sformatf("tie of channels %0d and %0d: stamps %0d and %0d, subs %0d and %0d",
+                     low, high, e_low.stamp, e_high.stamp, e_low.sub, e_high.sub));
+    if (last_lo_cycle[high] >= last_lo_cycle[low])
+      fail($sformatf("tie of channels %0d and %0d (mode %0d): channel %0d left first with the larger sub",
+                     low, high, mode, low));
+    cycles(2);
+  endtask
+
   // R11 crossings inside a word (pair B) and across words (pair A)
   task automatic test_latency();
     int t;
@@ -1993,6 +2019,14 @@ module tsu_tb;
       cycles(urange(5, 30));
     end
     lat_on = 0;
+
+    // key order of equal stamps for every pair of channels
+    for (int c = 0; c < 8; c++)
+      set_holdoff(c, 0);
+    for (int low = 0; low < 8; low++)
+      for (int high = low + 1; high < 8; high++)
+        for (int mode = 0; mode < 3; mode++)
+          tie_case(low, high, mode);
 
     // long hold-offs, 143 to 255 words
     for (int c = 0; c < 8; c++)
@@ -2156,7 +2190,10 @@ module tsu_tb;
     logic [31:0] d;
     int          t;
     event_t      e;
+    event_t      e_lag;
     int          n;
+    int          polls;
+    logic [35:0] stale;
 
     start_up(1, 64'd1000 * CYC_SEC + CYC_SEC - 9000);
     wr(A_TB_LIMIT, 0);
@@ -2231,13 +2268,43 @@ module tsu_tb;
 
     // expired local entry
     // Ages advance every 2^15 cycles, so the entry is expired after the
-    // second advance that follows its write.
+    // second advance that follows its write. The wait also holds captures of
+    // channels 1 and 5 that are judged while only channel 6 has a ring
+    // position of 2^15 or more, because channel 6 first runs alone for 4000
+    // cycles.
+    wr(A_CH_EN, 8'h40);
+    cycles(4000);
+    wr(A_CH_EN, 8'hFF);
     cycles(40);
     t = cyc + 10;
     schedule_pulse(0, t, 0, 1024);
     event_at(0, t, e);
     cycles(2);
     n = 0;
+    while (wcnt[6] < 32'h8000 + 64) begin
+      @(core_tick);
+      if ((ccount & 32'h7FFF) == 32'h7FFF)
+        n++;
+    end
+    if (n != 1 || wcnt[1] >= 32'h8000 - 1000 || wcnt[5] >= 32'h8000 - 1000)
+      fail($sformatf("ring positions %0d, %0d and %0d after %0d age advances", wcnt[6], wcnt[1], wcnt[5], n));
+    wr(A_COINC_CTRL, 1);
+    for (int c = 1; c < 8; c += 4) begin
+      t = cyc + 10;
+      schedule_pulse(c, t, 0, 1024);
+      event_at(c, t, e_lag);
+      polls = 0;
+      while (!trunc_id.exists(int'(e_lag.id))) begin
+        cycles(10);
+        polls++;
+        if (polls > 100)
+          fail($sformatf("no capture of event %0d on channel %0d", e_lag.id, c));
+      end
+      if (trunc_id[int'(e_lag.id)])
+        fail($sformatf("capture of event %0d on channel %0d at ring position %0d was truncated",
+                       e_lag.id, c, e_lag.pos));
+    end
+    wr(A_COINC_CTRL, 0);
     while (n < 2) begin
       @(core_tick);
       if ((ccount & 32'h7FFF) == 32'h7FFF)
@@ -2248,6 +2315,29 @@ module tsu_tb;
     cycles(30);
     if (accepted_id.exists(int'(e.id)))
       fail("R5 remote primitive matched an expired local event");
+
+    // core reset with a full remote store
+    // Every slot holds a time that the first event after the reset matches
+    // in the widest window. The time restarts from zero, and after the reset
+    // only one distant primitive arrives before that event.
+    stale = 36'd192 * 36'd100;
+    for (int i = 0; i < DEPTH; i++)
+      li_plan[cyc + 2 + i] = remote_word(stale);
+    cycles(DEPTH + 10);
+    core_rst_req = 1;
+    cycles(20);
+    core_rst_req = 0;
+    wait_core_ready();
+    wr(A_COINC_WIN, 32'hFFFF);
+    wr(A_CH_EN, 8'h01);
+    li_plan[cyc + 2] = remote_word(stale + 36'h8_0000_0000);
+    t = cyc + 10;
+    schedule_pulse(0, t, 0, 1024);
+    event_at(0, t, e);
+    if (!match36(e.c, stale, 16'hFFFF))
+      fail($sformatf("event %0d after the core reset at C 0x%0h, outside the window of 0x%0h", e.id, e.c, stale));
+    cycles(30);
+    rd_check(A_ACCEPTED, 0);
     finish_run();
   endtask
 

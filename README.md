@@ -41,8 +41,8 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Sign-off | SIGNOFF PASS | not reached; the second pass stopped in the first iteration of detailed routing | 45aebb8, r10 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
-`signoff` pass, with five mutants surviving (listed in the specification,
-section 10). The scan chains are stitched by location, and
+`signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught;
+the specification, section 10, argues that neither can be seen at the ports from a simulated start). The scan chains are stitched by location, and
 `scripts/scan_shift.sh` flushed all eight chains (2,186 and 2,187 flops)
 of the placed and stitched netlist of the RTL of 6a3556e (run r14) and
 fails on a cut chain (run r08). It has not run on a routed netlist. `scripts/reset_sim.sh` checks that no control
@@ -78,6 +78,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make function` | lock, design, bench, coverage and mutants by `signoff` |
 | `make place` | synthesis through detailed placement |
 | `make gds` | every stage to the GDS |
+| `make` | the GDS and the hand-off views in `build/flow/handoff`: abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs |
 | `make early` | `signoff --early` on the placed database |
 | `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
 | `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations |

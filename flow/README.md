@@ -12,6 +12,7 @@ The flow is run from the repository root with GNU make.
 
     make -f flow/flow.mk place       # synthesis through detailed placement
     make -f flow/flow.mk gds         # every stage to the GDS
+    make -f flow/flow.mk handoff     # the GDS and the hand-off views (the default)
     make -f flow/flow.mk grt         # global route of the placement and pictures
     make -f flow/flow.mk gpl_grt     # early global route straight after global placement
     make -f flow/flow.mk ci          # synthesis through global placement, then the gate
@@ -48,6 +49,7 @@ The stages are listed below with their scripts and databases.
 | Detailed route | `route_detail.tcl` | `5_2_route.odb` |
 | Fillers, supply hookup, DEF, netlist, extraction | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef` |
 | GDS (KLayout) | `def2stream.py` of ORFS | `6_final.gds` |
+| Hand-off views, one corner a session | `handoff.tcl` | `handoff/tsu.lef`, `tsu_slow.lib`, `tsu_fast.lib`, with copies of the GDS, netlist, SPEF and mode SDCs |
 | Global route of the placement, pictures | `global_route.tcl` | `4_grt.odb` |
 
 Synthesis uses ABC's delay script (`ABC_AREA` = 1) on Yosys's own adders,

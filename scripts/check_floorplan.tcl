@@ -369,35 +369,56 @@ run_checks {
   }
 
   # A chain is followed from scan_in[i] through SCD and Q to scan_out[i].
-  # Buffers and lockup latches on the way are passed, not counted.
+  # Buffers and lockup latches on the way are passed, not counted. Repair
+  # buffers a flop's output for its functional loads too, so every buffer
+  # below the net is searched, and exactly one scan input must be found.
   proc chain_step {net} {
+    set queue [list $net]
     set passed {}
-    while {1} {
-      set through ""
+    set found {}
+    set port ""
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach bterm [$net getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+          set port $net
+        }
+      }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
-        set master [[[$iterm getInst] getMaster] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
-          return [list flop [$iterm getInst]]
+          lappend found $inst
+          continue
         }
-        if {([regexp {__(clk)?(dly)?buf|__dlygate} $master] && $pin eq "A")
-            || ([regexp {__dlxtn} $master] && $pin eq "D")} {
-          set through [$iterm getInst]
+        if {!(([regexp {__(clk)?(dly)?buf|__dlygate|__dlymetal} $master] && $pin eq "A")
+              || ([regexp {__dlxtn} $master] && $pin eq "D"))} {
+          continue
         }
-      }
-      if {$through eq "" || [dict exists $passed [$through getName]]} {
-        return [list end $net]
-      }
-      dict set passed [$through getName] 1
-      set output [$through findITerm [expr {[$through findITerm X] ne "NULL" ? "X" : "Q"}]]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        return [list end NULL]
+        if {[dict exists $passed [$inst getName]]} {
+          continue
+        }
+        dict set passed [$inst getName] 1
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Q"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
       }
     }
+    if {[llength $found] == 1} {
+      return [list flop [lindex $found 0]]
+    }
+    if {[llength $found] > 1} {
+      return [list fork [llength $found]]
+    }
+    if {$port ne ""} {
+      return [list end $port]
+    }
+    return [list end NULL]
   }
 
   set stitched 0
@@ -420,6 +441,10 @@ run_checks {
         lassign [chain_step $net] kind object
         if {$kind eq "end"} {
           set net $object
+          break
+        }
+        if {$kind eq "fork"} {
+          set net NULL
           break
         }
         if {[dict exists $seen [$object getName]]} {

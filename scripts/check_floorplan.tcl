@@ -304,6 +304,9 @@ run_checks {
   }
   set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
   set above 0
+  set decoder [odb::dbWireDecoder]
+  set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                     $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -312,8 +315,9 @@ run_checks {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in $segments && [[$decoder getLayer] getRoutingLevel] > $top_level} {
         incr above
         break
       }

@@ -86,3 +86,63 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "link_in_data[36]", "link_in_data[37]",
+          "link_in_data[38]", "link_in_data[39]", "link_in_data[40]",
+          "link_in_data[41]", "link_in_data[42]", "link_in_data[43]",
+          "link_in_data[44]", "link_in_data[45]", "link_in_data[46]",
+          "link_in_data[47]", "link_in_data[48]", "link_in_data[49]",
+          "link_in_data[50]", "link_in_data[51]", "link_in_data[52]",
+          "link_in_data[53]", "link_in_data[54]", "link_in_data[55]",
+          "link_in_data[56]", "link_in_data[57]", "link_in_data[58]",
+          "link_in_data[59]", "link_in_data[60]", "link_in_data[61]",
+          "link_in_data[62]", "link_in_data[63]"]
+reason = "ahb_htrans[0] only tells SEQ from NONSEQ, which are served alike, and a remote primitive carries its coincidence time in link_in_data[35:0] alone (interface specification, section 6)"
+
+# ---- clock-domain crossings (specification, section 2.5)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req_tgl", "u_regs.ack_tgl", "u_netcap.snap_tgl", "u_clkctl.g_domain[*].rst_int_q"]
+reason = "request, acknowledge and snapshot toggles, and each domain's internal reset as seen by the other domains, through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.tb_k"]
+to     = ["u_netcap.k_meta"]
+reason = "TB_CTRL.K is static while the phase detector runs, and each bit passes two stages into the network domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_netcap.snap_sec", "u_netcap.snap_cyc"]
+reason = "snapshot held in the network domain until its toggle has passed the timebase's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata"]
+reason = "the register file copies the AHB request every cycle without an enable; the request is held from before its toggle until the acknowledge, and the toggle takes two cycles through the register file's synchronizer, so the copy has settled in the cycle that executes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+reason = "read data held in the core domain until the acknowledge toggle has passed the AHB slave's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "net_rst_n", "fab_rst_n"]
+to     = ["u_clkctl.g_domain[*].hold_count", "u_clkctl.g_domain[*].rst_int_q"]
+reason = "the port reset clears the hold counter and the internal reset at once; both move only while the release synchronizer's output is high, so the reset's release never meets their clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "net_rst_n", "fab_rst_n"]
+reason = "each port reset is released through its domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "net_rst_n", "fab_rst_n"]
+reason = "in test_mode the port resets drive the registers directly, and the tester holds them inactive while it shifts"

@@ -2874,31 +2874,44 @@ module tsu_tb;
     end
   endfunction
 
+  // Outputs are judged from the edge after the domain's reset was first
+  // seen. A netlist that starts from random values holds them until the
+  // reset has taken effect at a clock edge.
+  bit core_reset_seen;
+  bit fab_reset_seen;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cmp_ro_armed   <= 0;
-      cmp_link_armed <= 0;
+      core_reset_seen <= 1;
+      cmp_ro_armed    <= 0;
+      cmp_link_armed  <= 0;
     end
     if (ro_valid || ref_ro_valid)
       cmp_ro_armed <= 1;
     if (link_out_valid || ref_link_out_valid)
       cmp_link_armed <= 1;
-    cmp("ro_valid", 64'(ro_valid), 64'(ref_ro_valid));
-    cmp("link_out_valid", 64'(link_out_valid), 64'(ref_link_out_valid));
-    cmp("trim_word", 64'(trim_word), 64'(ref_trim_word));
-    if (cmp_ro_armed || ro_valid) begin
-      cmp("ro_data", ro_data, ref_ro_data);
-      cmp("ro_last", 64'(ro_last), 64'(ref_ro_last));
+    if (core_reset_seen) begin
+      cmp("ro_valid", 64'(ro_valid), 64'(ref_ro_valid));
+      cmp("link_out_valid", 64'(link_out_valid), 64'(ref_link_out_valid));
+      cmp("trim_word", 64'(trim_word), 64'(ref_trim_word));
+      if (cmp_ro_armed || ro_valid) begin
+        cmp("ro_data", ro_data, ref_ro_data);
+        cmp("ro_last", 64'(ro_last), 64'(ref_ro_last));
+      end
+      if (cmp_link_armed || link_out_valid)
+        cmp("link_out_data", link_out_data, ref_link_out_data);
     end
-    if (cmp_link_armed || link_out_valid)
-      cmp("link_out_data", link_out_data, ref_link_out_data);
   end
 
   always @(posedge fab_clk) begin
-    cmp("ahb_hreadyout", 64'(ahb_hreadyout), 64'(ref_ahb_hreadyout));
-    cmp("ahb_hresp", 64'(ahb_hresp), 64'(ref_ahb_hresp));
-    if (cmp_rdata_armed)
-      cmp("ahb_hrdata", 64'(ahb_hrdata), 64'(ref_ahb_hrdata));
+    if (!fab_rst_n)
+      fab_reset_seen <= 1;
+    if (fab_reset_seen) begin
+      cmp("ahb_hreadyout", 64'(ahb_hreadyout), 64'(ref_ahb_hreadyout));
+      cmp("ahb_hresp", 64'(ahb_hresp), 64'(ref_ahb_hresp));
+      if (cmp_rdata_armed)
+        cmp("ahb_hrdata", 64'(ahb_hrdata), 64'(ref_ahb_hrdata));
+    end
   end
 
   // ==========================================================================

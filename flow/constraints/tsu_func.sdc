@@ -158,8 +158,7 @@ if {$::tsu_scan_free} {
   set_false_path -hold -from [get_ports test_mode]
 } elseif {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
   # Once the chains are stitched, their ports carry nothing in functional
-  # operation. They are only bounded, so the chain ends are not left
-  # unconstrained.
+  # operation. The chain ends are bounded so that none is unconstrained.
   set_max_delay 12.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   # The chain input carries nothing in functional operation.
   set_false_path -hold -from [get_ports {scan_in[*]}]

@@ -11,26 +11,27 @@ slow corner (ss, 1.60 V, 100 C) in the ``func`` mode with 5% derates and
 the specification's uncertainty. A dash means that the stage was not
 reached.
 
-=====  =======  ==================  ========  ==========  ======  =========  ===  ===============
-Run    Commit   Stage reached       WNS (ns)  TNS (ns)    Hold    Overflow   DRC  Cell area (um2)
-=====  =======  ==================  ========  ==========  ======  =========  ===  ===============
-r01    73c4961  synthesis           --        --          --      --         --   902,282
-r02    ee3c12b  global route        -9.582    -2,941      --      155,469    --   1,109,659
-r03    73c4961  merge synthesis     +4.22     --          --      --         --   --
-r04    bca2a6d  early global route  --        --          --      101,441    --   1,048,090
-r05    2261a0b  early global route  -19.581   -11,608     +0.068  90,545     --   793,979
-r06    bb4dee4  detailed placement  -2.988    -203        +0.059  --         --   814,566
-r07    c11e23a  global route        -23.641   -13,166     -0.493  178,353    --   793,979
-r08    4c354e0  detailed placement  -2.380    -269        +0.069  --         --   819,938
-r09    c618fbc  early global route  -2.380    -269        +0.069  122,622    --   819,938
-r10    45aebb8  detailed route      -4.459    -1,508      -0.850  241,842    --   819,938
-r11    9d65b3c  detailed placement  -1.891    -102        +0.063  --         --   853,347
-r12    99671fc  detailed placement  -3.049    -136        +0.061  --         --   855,179
-r13    6a3556e  detailed placement  -2.577    -76         +0.061  --         --   855,179
-r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    --   853,491
-r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --   853,491
-r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --   853,491
-=====  =======  ==================  ========  ==========  ======  =========  ===  ===============
+=====  =======  ==================  ========  ==========  ======  =========  =======  ===============
+Run    Commit   Stage reached       WNS (ns)  TNS (ns)    Hold    Overflow   DRC      Cell area (um2)
+=====  =======  ==================  ========  ==========  ======  =========  =======  ===============
+r01    73c4961  synthesis           --        --          --      --         --       902,282
+r02    ee3c12b  global route        -9.582    -2,941      --      155,469    --       1,109,659
+r03    73c4961  merge synthesis     +4.22     --          --      --         --       --
+r04    bca2a6d  early global route  --        --          --      101,441    --       1,048,090
+r05    2261a0b  early global route  -19.581   -11,608     +0.068  90,545     --       793,979
+r06    bb4dee4  detailed placement  -2.988    -203        +0.059  --         --       814,566
+r07    c11e23a  global route        -23.641   -13,166     -0.493  178,353    --       793,979
+r08    4c354e0  detailed placement  -2.380    -269        +0.069  --         --       819,938
+r09    c618fbc  early global route  -2.380    -269        +0.069  122,622    --       819,938
+r10    45aebb8  detailed route      -4.459    -1,508      -0.850  241,842    --       819,938
+r11    9d65b3c  detailed placement  -1.891    -102        +0.063  --         --       853,347
+r12    99671fc  detailed placement  -3.049    -136        +0.061  --         --       855,179
+r13    6a3556e  detailed placement  -2.577    -76         +0.061  --         --       855,179
+r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    --       853,491
+r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --       853,491
+r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --       853,491
+r17    e46e401  GDS, sign-off       -4.394    -1,372      -3.959  194,265    460,764  1,267,523
+=====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
 scan replacement. The slack of r03 is that of the merge loop alone, before
@@ -69,3 +70,11 @@ r16 is the committed flow of 0ffcbaa from a clean checkout through
 detailed placement and a global route of the placement (record r16). Its
 placement repeats trial tD of r15, with a setup repair of up to 60 passes
 on every failing endpoint. Its timing is that of the legal placement.
+
+r17 took the placement of r16 through scan stitching, the clock tree, the
+global and detailed route, the GDS and the sign-off command (record r17).
+Its timing is sign-off's on the extracted layout at ss: the WNS and TNS are
+those of the func mode, the hold that of the shift mode. The overflow is
+that of the global route after the tree, the DRC count the detailed
+router's after its second iteration, and the area that of the cells after
+the tree, taps and fillers left out.

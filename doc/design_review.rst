@@ -9,8 +9,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case and was fixed in the plan before the RTL was written.
 Cases C1 to C6 came from a second reading of the plan and were settled in
-the specification. Cases C7 to C9 came from the placement and route runs
-and from the testbench. The table gives each case, its severity, the fix, and
+the specification. Cases C7 to C10 came from the placement and route runs,
+the sign-off runs and the testbench. The table gives each case, its severity, the fix, and
 the testbench run or layout run that covers it.
 
 ====  ======================================  ========  ======================================  ===========================
@@ -72,10 +72,15 @@ C8    Registers on a gated clock never see    medium    None in the RTL, because
       the reset in simulation when it is                reset asynchronously. The four-state    specification, section 10
       asserted from time zero.                          reset simulation starts from unknown
                                                         values and does see it.
-C9    At 48% utilization the cells fill 86%   high      Open. Opening the row channels left     runs r09, r10 and r15
-      of the rows left outside the ring                 the overflow as it was, and no router
+C9    At 48% utilization the cells fill 86%   high      Open. Opening the row channels left     runs r09, r10, r15 and
+      of the rows left outside the ring                 the overflow as it was, and no router   r17
       channels after repair, and the route              reserve removes it. Timing-driven
       overflows. The vertical layers carry              placement cut it by a third. Listed
       97 to 108% of their capacity.                     in ``signoff/pending`` with the
                                                         figures.
+C10   TB_CTRL.K crosses into the network      medium    Open. K is to cross through the         sign-off ``crossings``
+      domain through plain registers, so                synchronizer wrapper, with bit 2        on r17
+      the scan stitcher does not know their             inverted on both sides to keep its
+      first stage and ended a chain segment             reset value of 4.
+      on it.
 ====  ======================================  ========  ======================================  ===========================

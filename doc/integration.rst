@@ -69,3 +69,26 @@ derate, and each is taken to draw 8 mW in the static IR-drop analysis.
 Both figures are estimates until the kit supplies corner views and
 measured power. The static drop limit of the block is 3% per rail, and
 the parent's grid drop adds to it.
+
+6 Hand-off views
+================
+
+``make`` writes the views below to ``build/flow/handoff``. The timing
+models are written one corner a session from the functional constraints
+without port drive and load, so the top applies its own drivers and loads.
+
+==================  =========================================================
+File                Content
+==================  =========================================================
+``tsu.gds``         layout with the SRAM and standard-cell layouts merged
+``tsu.lef``         abstract with pins on met2 and met3, used layers obstructed
+``tsu_slow.lib``    timing model at ss, 1.60 V, 100 C
+``tsu_fast.lib``    timing model at ff, 1.95 V, -40 C
+``tsu.v``           final netlist without fillers and taps
+``tsu.spef``        parasitics of the final layout, one extraction corner
+``tsu_func.sdc``    functional mode constraints
+``tsu_shift.sdc``   scan shift mode constraints
+==================  =========================================================
+
+The SRAMs have typical views only, so both timing models carry their
+derated typical delays. The models are not yet of a signed-off layout.

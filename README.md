@@ -12,13 +12,12 @@ primitives, and accepted captures are read out onto a 64-bit stream.
 Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
-The block is not signed off. The picture shows the present floorplan after
-detailed placement with timing repair (north up, run r16, RTL of 6a3556e,
-stages of 0ffcbaa):
-eight ring memories in two columns, the two header memories in the central
-band, the front ends along the west edge.
+The block is not signed off. The picture shows the layout of the first
+pass to GDS (north up, run r17, RTL of 6a3556e, placement of r16): eight
+ring memories in two columns, the two header memories in the central band,
+the front ends along the west edge. Its route is not clean.
 
-![Placement of the present floorplan](runs/r16_layout.png)
+![Layout of the first pass](runs/r17_layout.png)
 
 ## Targets and results
 
@@ -29,25 +28,28 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.496 ns, TNS -1.477 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | 0ffcbaa, r16 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | not reached; -6.266 ns at a global route after the tree on a placement without the timing-driven pass | de19cee, r15 (trial tC) |
-| Network and fabric clocks | 16.0 and 20.0 ns | met at placement | 9d65b3c, r11 |
-| Hold | 50 ps at ss and ff | +0.060 ns at placement with ideal clocks (r16); -1.041 ns at a global route after the tree on a placement without the timing-driven pass (a lockup latch's scan path), both corners in one session; not routed | 0ffcbaa, r16; de19cee, r15 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.394 ns, TNS -1,372 ns at ss in func (sign-off, extracted), on a route with 460,764 violations and no repair on the routed wires | e46e401, r17 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.711 ns at ss after routing (AHB address into the read data); net_clk met at placement | e46e401, r17; 9d65b3c, r11 |
+| Hold | 50 ps at ss and ff | func: -0.866 ns at ss on a lockup latch's scan path, since listed as a false path, and 30 endpoints at ff (-0.558 ns); shift: -3.959 ns at ss on 205 crossing endpoints captured on scan_clk | e46e401, r17 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | 6a3556e, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 6a3556e, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 98,417 cells, 84,766 without buffers | 6a3556e, r14 |
-| Starting utilization | 48% | 47.9% | 6a3556e, r14 |
-| Routing | no overflow, met1 to met4 | overflow 162,338 at a global route of the placement, before the tree; 106,222 on another placement even with no layer reserve (r15); the vertical layers carry 97 to 108% of their capacity | 0ffcbaa, r16; de19cee, r15 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | not reached | |
-| Sign-off | SIGNOFF PASS | not reached; the second pass stopped in the first iteration of detailed routing | 45aebb8, r10 |
+| Starting utilization | 48% | 48.1% on the final database (`scripts/check_floorplan.tcl`) | e46e401, r17 |
+| Routing | no overflow, met1 to met4 | overflow 194,265 at the global route after the tree; 460,764 violations after two detailed-route iterations, most of them shorts | e46e401, r17 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.06% on VDD and VSS (1.08 mV) at 270 mW, with every met5 pin taken as an ideal supply; an estimate, since the SRAMs have typical views only | e46e401, r17 |
+| Sign-off | SIGNOFF PASS | not reached; r17 ran every check on a first, unclean layout: slack, clocks, electrical, exceptions, routing, antenna, LVS, crossings and record fail, the DRC deck did not finish, and the other checks pass (record r17) | e46e401, r17 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught;
-the specification, section 10, argues that neither can be seen at the ports from a simulated start). The scan chains are stitched by location, and
-`scripts/scan_shift.sh` flushed all eight chains (2,186 and 2,187 flops)
-of the placed and stitched netlist of the RTL of 6a3556e (run r14) and
-fails on a cut chain (run r08). It has not run on a routed netlist. `scripts/reset_sim.sh` checks that no control
-output is unknown after reset, and runs in CI on the synthesized netlist.
-The open items, each with its figure, are listed in `signoff/pending`.
+the specification, section 10, argues that neither can be seen at the
+ports from a simulated start). The bench also passes on the synthesized
+and final netlists of r17 from three random starts and from all ones. The
+scan chains are stitched by location, and `scripts/scan_shift.sh` flushed
+all eight chains (2,186 and 2,187 flops) of r17's final netlist; it fails
+on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
+unknown after reset on r17's final netlist, and runs in CI on the
+synthesized netlist. The open items, each with its figure, are listed in
+`signoff/pending`.
 
 ## Layout of the repository
 

@@ -294,6 +294,11 @@ first pass that only has to reach the GDS may set both to 0 on the make
 command line, because in r07 the reroute after 6,955 diodes did not end in
 100 minutes. Such a run is recorded with the settings it used.
 
+`DROUTE_END_ITER` is the last detailed-route iteration, counted from 0, so
+1 runs two iterations. In r17 they took 2 hours 51 minutes on 12 threads
+at 460,764 remaining violations. A stage's stamp hashes the SDC files, so
+any change to the constraints reruns every stage from the floorplan.
+
 The early route (`gpl_grt`) judges a floorplan straight after global
 placement. It builds the same fanout trees as `resize.tcl` and legalizes
 them first, because a tree buffer left on an SRAM stops the router

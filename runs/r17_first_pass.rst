@@ -125,10 +125,11 @@ CI on the same RTL and testbench.
 Check         Result  Figure                                                      Run
 ============  ======  ==========================================================  ========
 slack         fail    func at ss: setup -4.394 ns, 1,197 of 43,887 endpoints,     timing
-                      TNS -1,372 ns; hold -0.866 ns on scan_lockup_0_2's scan
-                      path, and 30 endpoints at ff; shift: hold -3.959 ns at ss
-                      on 205 crossing endpoints captured on scan_clk, output
-                      hold -2.447 ns on ahb_hrdata
+                      TNS -1,372 ns; func hold -0.866 ns (ss) and -0.558 ns
+                      (ff) on scan_lockup_0_2's scan path, 22 endpoints at tt
+                      and 30 at ff; shift: hold -3.959 ns at ss on 205
+                      crossing endpoints captured on scan_clk, output hold
+                      -2.447 ns on ahb_hrdata
 clocks        fail    port skew of core_clk 1.142 ns at ss (limit 0.5), of        timing
                       scan_clk 4.353 ns in shift (limit 1.2); clock pin slew
                       1,376.5 ps at tt on 147 pins (limit 150 ps)

@@ -30,7 +30,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.496 ns, TNS -1.477 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | 0ffcbaa, r16 |
 | Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.394 ns, TNS -1,372 ns at ss in func (sign-off, extracted), on a route with 460,764 violations and no repair on the routed wires | e46e401, r17 |
 | Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.711 ns at ss after routing (AHB address into the read data); net_clk met at placement | e46e401, r17; 9d65b3c, r11 |
-| Hold | 50 ps at ss and ff | func: -0.866 ns at ss on a lockup latch's scan path, since listed as a false path, and 30 endpoints at ff (-0.558 ns); shift: -3.959 ns at ss on 205 crossing endpoints captured on scan_clk | e46e401, r17 |
+| Hold | 50 ps at ss and ff | func: -0.866 ns at ss and -0.558 ns at ff, both on a lockup latch's scan path that is since a false path, with 22 endpoints missing at tt and 30 at ff; shift: -3.959 ns at ss on 205 crossing endpoints captured on scan_clk | e46e401, r17 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | 6a3556e, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 6a3556e, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 98,417 cells, 84,766 without buffers | 6a3556e, r14 |

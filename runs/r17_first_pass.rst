@@ -117,7 +117,8 @@ timing, with the configuration and constraints of 78cd379. Checks that
 failed for a fault of the configuration or the testbench were run again
 after the fix, as the last column says: structure (x1) and crossings (x2)
 with the entries of a66ce6d, gatesim, power and ir with the testbench of
-4e8479c, and the project checks alone. The table gives every check. The
+4e8479c, sdc and exceptions (x3) with the constraints of 21ba218, and the
+project checks alone. The table gives every check. The
 first group was stopped before its mutants finished; the mutants passed in
 CI on the same RTL and testbench.
 
@@ -139,8 +140,9 @@ corners       pass    every mode at ss, tt and ff                               
 parasitics    pass    every loaded net extracted                                  timing
 sdc           pass    periods, uncertainty, derates and port budgets              timing
 constrained   pass    no unconstrained endpoint                                   timing
-exceptions    fail    two of 20 exceptions read without a reason (a one-word      timing
-                      comment line)
+exceptions    pass    21 exceptions with reasons, matching real paths, with the   x3
+                      lockup latches' false path of 21ba218 (the first run read
+                      two of 20 without a reason)
 routing       fail    94,456 shorts and 55,567 rule violations, no opens,         layout
                       nothing above met4
 antenna       fail    1,836 nets over the ratio, with no antenna repair           layout

@@ -3,6 +3,7 @@
   "files": [
     "rtl/tsu_pkg.sv",
     "rtl/tsu_sync.sv",
+    "rtl/tsu_sync_set.sv",
     "rtl/tsu_clk_gate.sv",
     "rtl/tsu_clk_mux.sv",
     "rtl/tsu_clkctl.sv",

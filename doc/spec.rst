@@ -145,6 +145,7 @@ tsu_ahb         1       AHB-Lite slave (fabric domain)
 tsu_regs        1       register file and counters (core domain)
 tsu_clkctl      1       clock muxes, clock gates, reset synchronizers
 tsu_sync,               wrappers of the synchronizer, gate and mux cells
+tsu_sync_set,
 tsu_clk_gate,
 tsu_clk_mux
 ==============  ======  ===================================================

@@ -12,7 +12,7 @@ export PLATFORM        = sky130hd
 export DESIGN_NAME     = tsu
 export DESIGN_NICKNAME = tsu
 
-UNITS = tsu_sync tsu_clk_gate tsu_clk_mux tsu_clkctl tsu_ring_ram \
+UNITS = tsu_sync tsu_sync_set tsu_clk_gate tsu_clk_mux tsu_clkctl tsu_ring_ram \
         tsu_hdr_ram tsu_fe tsu_timebase tsu_netcap tsu_merge tsu_coinc \
         tsu_readout tsu_ahb tsu_regs
 
@@ -135,15 +135,20 @@ export CTS_CLUSTER_DIAMETER = 60
 export GRT_LAYER_ADJUST = 0.45 0.35 0.10 0.10
 export GRT_ITERATIONS   = 10
 
-# Repair on the routed wires of 5_1_grt. A run that only has to reach the
-# GDS may set it to 0.
-export GRT_REPAIR       = 1
+# The global route overflows (route_overflow in signoff/pending), so repair
+# on its wires, antenna diodes and further router iterations cannot converge.
+# Until it routes without overflow, a pass to GDS skips the first two and
+# stops after the router's first iteration (counted from 0), which took 1 h
+# 30 min on 12 threads in r17. Set back to 1, 1, 64 and 1 for closure.
+export GRT_REPAIR  = 0
+export GRT_ANTENNA = 0
 
 # ----------------------------------------------------------------------------
 # Detailed route and finishing
 # ----------------------------------------------------------------------------
-export DROUTE_END_ITER     = 64
-export DROUTE_ANTENNA_ROUND = 1
+export DROUTE_END_ITER      = 0
+export DROUTE_ANTENNA_ROUND = 0
+export ROUTE_CORES          = 14
 export FILL_CELLS      = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # Threads of every OpenROAD stage. Results repeat only at the same count.

@@ -37,20 +37,26 @@ module tsu_netcap (
   // --------------------------------------------------------------------------
   // Snapshot interval
   // --------------------------------------------------------------------------
-  // K is quasi-static and must reset to 4, so it crosses through plain
-  // registers instead of a synchronizer cell.
-  logic [3:0]  k_meta;
+  // TB_CTRL.K resets to 4, so bit 2 passes a synchronizer that resets to one.
   logic [3:0]  k_net;
   logic [15:0] k_mask;
   logic        take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      k_meta <= 4'd4;
-      k_net  <= 4'd4;
-    end else begin
-      k_meta <= k_core;
-      k_net  <= k_meta;
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_k
+    if (bit_index == 2) begin : g_set
+      tsu_sync_set u_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (k_core[bit_index]),
+        .q     (k_net[bit_index])
+      );
+    end else begin : g_clear
+      tsu_sync u_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (k_core[bit_index]),
+        .q     (k_net[bit_index])
+      );
     end
   end
 

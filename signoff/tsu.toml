@@ -110,8 +110,7 @@ reason = "request, acknowledge and snapshot toggles, and each domain's internal 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.tb_k"]
-to     = ["u_netcap.k_meta"]
-reason = "TB_CTRL.K is static while the phase detector runs, and each bit passes two stages into the network domain"
+reason = "TB_CTRL.K is static while the phase detector runs, and each bit passes a synchronizer into the network domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -199,9 +199,9 @@ set_max_delay 12.0 -ignore_clock_latency -to $reset_view
 # Reset views, no hold relation between the domains.
 set_false_path -hold -to $reset_view
 
-# TB_CTRL.K is quasi-static and crosses into u_netcap through two plain
-# registers.
-set interval [get_pins {u_netcap.k_meta*/D}]
+# TB_CTRL.K is quasi-static and crosses into u_netcap through a synchronizer
+# for each bit.
+set interval [get_pins {u_netcap.g_k*.u_sync.u_stage1/D}]
 set_max_delay 12.0 -ignore_clock_latency -to $interval
 # TB_CTRL.K, no hold relation between core_clk and net_clk.
 set_false_path -hold -to $interval

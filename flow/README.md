@@ -238,7 +238,7 @@ below lists. Each names its registers by their leaf pins.
 | AHB request | `u_ahb.req_*` | `u_regs` |
 | AHB acknowledge | `u_regs.ack_*` | `u_ahb` |
 | Reset views | domain resets | `u_clkctl.u_*_ok_*.u_stage1/D` |
-| `TB_CTRL.K` | `u_regs.tb_k` | `u_netcap.k_meta/D` |
+| `TB_CTRL.K` | `u_regs.tb_k` | `u_netcap.g_k*.u_sync.u_stage1/D` |
 
 Every input is driven by sky130_fd_sc_hd__buf_4. The clock ports get that
 driver in the sign-off modes only, because repair in the flow would
@@ -289,15 +289,17 @@ iteration takes one to two minutes at this size, and every overflow figure
 in this file was taken with the same cap.
 
 After the clock tree, `route_global.tcl` repairs on the routed wires when
-`GRT_REPAIR` is 1 and inserts antenna diodes unless `GRT_ANTENNA` is 0. A
-first pass that only has to reach the GDS may set both to 0 on the make
-command line, because in r07 the reroute after 6,955 diodes did not end in
-100 minutes. Such a run is recorded with the settings it used.
+`GRT_REPAIR` is 1 and inserts antenna diodes when `GRT_ANTENNA` is 1. Both
+are 0 at present, and `DROUTE_END_ITER` is 0, because the global route
+overflows and neither repair nor further router iterations converge on it.
+In r07 the reroute after 6,955 diodes did not end in 100 minutes.
 
-`DROUTE_END_ITER` is the last detailed-route iteration, counted from 0, so
-1 runs two iterations. In r17 they took 2 hours 51 minutes on 12 threads
-at 460,764 remaining violations. A stage's stamp hashes the SDC files, so
-any change to the constraints reruns every stage from the floorplan.
+`DROUTE_END_ITER` is the last detailed-route iteration, counted from 0. In
+r17 the first iteration took 1 hour 30 minutes on 12 threads and left
+838,240 violations, and the second took 1 hour 20 minutes and left
+460,764. Detailed routing runs on `ROUTE_CORES` threads (14), the other
+stages on `NUM_CORES` (7). A stage's stamp hashes the SDC files, so any
+change to the constraints reruns every stage from the floorplan.
 
 The early route (`gpl_grt`) judges a floorplan straight after global
 placement. It builds the same fanout trees as `resize.tcl` and legalizes

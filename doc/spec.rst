@@ -350,9 +350,14 @@ at least 1.0) and an uncontended latency run (figure
 ``sample_to_merge_cycles``, at most 12). Each reset is tested alone, in
 mid-traffic, with an access in the first cycle after it ends.
 
+The RTL is frozen as of commit bd8dd88, the last change called for by the
+first pass to GDS (the synchronizer of ``TB_CTRL.K``). A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a
+failing test, and its commit gives that reason.
+
 The testbench's known gaps are listed below.
 
-* Two of the 50 drawn mutants survive on the RTL of commit 6a3556e. From
+* Two of the 50 drawn mutants survive on the RTL of commit bd8dd88. From
   the states that a simulation starts in, neither can change a port or a
   register that the bus reads, by the arguments below. They were reasoned
   from the RTL and not proved by a tool.
@@ -370,6 +375,10 @@ The testbench's known gaps are listed below.
     same. A pointer of 12 to 15 at power-up, which no simulation start
     reaches, would drop up to four primitives after the first reset.
 
+* Timebase tracking (within one network cycle of network time) is checked
+  at K = 4 and 5 only, with the reset gains. A trial variant of the
+  ``timebase`` run that ended at K = 8 read an error of 273/256 of a cycle,
+  so the gains are not shown to hold that bound at larger K.
 * State at power-up, before the first reset, is not specified. A mutant
   that only changes that state cannot be seen by the testbench.
 * In most runs the header FIFO stays full (the ``timebase`` run loses 6,955

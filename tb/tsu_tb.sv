@@ -2349,6 +2349,8 @@ module tsu_tb;
     logic [31:0] s0;
     logic [31:0] i0;
     logic [31:0] imax;
+    logic [31:0] ctrl;
+    int          k_step [2] = '{8, 4};
     int          n;
 
     // The seconds sit just below 2^40 and roll over twice in this run. TB_COMP
@@ -2506,6 +2508,25 @@ module tsu_tb;
       fail($sformatf("%0d snapshots in 3000 cycles at K = 5", d - s0));
     if (n < 3000 * 12 / 256 - 4)
       fail($sformatf("%0d snapshots in 3000 cycles at K = 4", n));
+
+    // K stepped between 4 and 8 at swept network phases
+    // Bits 2 and 3 of K both change at each write. A bit that reached the
+    // network domain a cycle early would give K = 0 or 12 for one cycle,
+    // which adds or drops a snapshot that the TB_SNAPS read after each pair
+    // exposes.
+    rd(A_TB_CTRL, d);
+    ctrl = d & 32'hFFFFFF0E;
+    for (int phase = 0; phase < 16; phase++) begin
+      foreach (k_step[i]) begin
+        while (nt_gen % 16 != (phase + 5 * i) % 16)
+          @(net_tick);
+        wr(A_TB_CTRL, ctrl | (k_step[i] << 4));
+        snap_k = k_step[i];
+      end
+      rd(A_TB_SNAPS, d);
+    end
+    rd_check(A_TB_CTRL, ctrl | 32'h40);
+    wait_lock(60);
     cycles(1000);
     finish_run();
   endtask

@@ -40,7 +40,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Sign-off | SIGNOFF PASS | not reached; r17 ran every check on a first, unclean layout: slack, clocks, electrical, routing, antenna, LVS, crossings and record fail, the DRC deck did not finish, and the other checks pass (record r17) | e46e401, r17 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
-`signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught;
+`signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught on the RTL of bd8dd88;
 the specification, section 10, argues that neither can be seen at the
 ports from a simulated start). The bench also passes on the synthesized
 and final netlists of r17 from three random starts and from all ones. The
@@ -50,6 +50,13 @@ on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
 unknown after reset on r17's final netlist, and runs in CI on the
 synthesized netlist. The open items, each with its figure, are listed in
 `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen as of commit bd8dd88. A later change to `rtl/` needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit gives that reason. The ECO of the second stepping is a patch in
+`eco/` and leaves `rtl/` as it is.
 
 ## Layout of the repository
 

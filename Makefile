@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 PLACED_ODB := $(abspath build/flow/results/3_1_gpl.odb)
 
-.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff reset scan_bad clean
+.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff sources reset scan_bad clean
 
 all: handoff
 
@@ -63,6 +63,15 @@ scan_bad: scan
 	  >build/scan_shift/bad.log; then echo "scan_shift passed a cut chain"; exit 1; fi
 	cat build/scan_shift/bad.log
 	grep -q "FAIL chain [0-7]:" build/scan_shift/bad.log
+
+# Feed points of the IR check at the ends of the met5 straps. The output is
+# committed, so run this again whenever the outline or the grid changes.
+GRID_ODB := $(abspath build/flow/results/2_6_pdn.odb)
+
+sources:
+	$(FLOW) $(GRID_ODB)
+	STAGE_IN=$(GRID_ODB) SOURCES_OUT=signoff/tsu_power.toml \
+	  openroad -no_init -exit flow/scripts/power_sources.tcl
 
 reset:
 	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim

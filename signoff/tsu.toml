@@ -2,7 +2,8 @@
 # tsu.toml : sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/tsu.limits.toml"
+# tsu_power.toml holds the feed points of the IR check (make sources)
+include = ["signoff/tsu.limits.toml", "signoff/tsu_power.toml"]
 design  = "designs/tsu.json"
 patience = 4
 

@@ -36,7 +36,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Size | about 36,000 cells (32,000 to 40,000) | 98,417 cells, 84,766 without buffers | 6a3556e, r14 |
 | Starting utilization | 48% | 48.1% on the final database (`scripts/check_floorplan.tcl`) | e46e401, r17 |
 | Routing | no overflow, met1 to met4 | overflow 194,265 at the global route after the tree; 460,764 violations after two detailed-route iterations, most of them shorts | e46e401, r17 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.06% on VDD and VSS (1.08 mV) at 270 mW, with every met5 pin taken as an ideal supply; an estimate, since the SRAMs have typical views only | e46e401, r17 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.2 mV) at 270 mW with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only (0.06% with every met5 pin as an ideal supply) | e46e401, r17 with feed points as in 0d5152e |
 | Sign-off | SIGNOFF PASS | not reached; r17 ran every check on a first, unclean layout: slack, clocks, electrical, routing, antenna, LVS, crossings and record fail, the DRC deck did not finish, and the other checks pass (record r17) | e46e401, r17 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of

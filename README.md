@@ -33,7 +33,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Hold | 50 ps at ss and ff | func: -0.866 ns at ss and -0.558 ns at ff, both on a lockup latch's scan path that is since a false path, with 22 endpoints missing at tt and 30 at ff; shift: -3.959 ns at ss on 205 crossing endpoints captured on scan_clk | e46e401, r17 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | 6a3556e, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | 6a3556e, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000) | 98,417 cells, 84,766 without buffers | 6a3556e, r14 |
+| Size | about 36,000 cells (32,000 to 40,000) | 97,906 cells, 84,325 without buffers, at synthesis | bd8dd88, r18 |
 | Starting utilization | 48% | 48.1% on the final database (`scripts/check_floorplan.tcl`) | e46e401, r17 |
 | Routing | no overflow, met1 to met4 | overflow 194,265 at the global route after the tree; 460,764 violations after two detailed-route iterations, most of them shorts | e46e401, r17 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.2 mV) at 270 mW with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only (0.06% with every met5 pin as an ideal supply) | e46e401, r17 with feed points as in 0d5152e |

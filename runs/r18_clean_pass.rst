@@ -1,0 +1,103 @@
+==========================================
+r18 Pass from a clean checkout of bd8dd88
+==========================================
+
+1 Run
+=====
+
+``make signoff`` was started in a fresh clone of commit bd8dd88 with an
+empty build folder. That commit holds the frozen RTL, in which each bit of
+``TB_CTRL.K`` passes a synchronizer cell, and flow defaults that reach the
+GDS on an overflowing route: no repair on the routed wires, no antenna
+repair and one detailed-route iteration on 14 threads. Every other stage
+used 7 threads. No setting was given on the command line.
+
+The table gives the time of each stage.
+
+===================  ==========  ===============================================
+Stage                Time        Result
+===================  ==========  ===============================================
+synthesis            6 min       97,906 cells, 84,325 without buffers
+floorplan to grid    1 min       core 1,859.78 x 2,790.72 um, utilization 47.9%
+global placement     90 min      routability-driven, then timing-driven
+repair and legalize  14 min      WNS -0.079 ns, TNS -0.117 ns, hold +0.061 ns
+scan stitching       1 min       8 chains of 2,186 and 2,187 flops, 2 lockups
+clock trees          20 min      WNS -1.799 ns, TNS -51.8 ns, hold +0.050 ns
+===================  ==========  ===============================================
+
+The figures are those of the flow constraints at the slow corner, with
+placement parasitics.
+
+2 Placement and scan
+====================
+
+The placement after repair and legalization came within 0.08 ns of the
+period, against -0.496 ns on the netlist of 6a3556e (r16). The worst
+path runs from the remote primitive's time in ``u_coinc`` into the
+register file's header-loss flag.
+
+::
+
+    worst slack max -0.079
+    tns max -0.117
+    u_coinc.link_time[16]$_DFF_PN0_/Q  u_regs.hdr_lost_pending$_DFF_PN0_/D  -0.079
+
+The stitching formed the same chains as in r17. The second lockup latch is
+now launched by a port register of ``u_netcap``, not by the first stage of
+a synchronizer.
+
+::
+
+    lockup                chain from       to         launching_flop
+    scan_lockup_0_1           0 fab_clk    net_clk    u_ahb.req_wdata[27]$_DFFE_PP_
+    scan_lockup_0_2           0 net_clk    core_clk   u_netcap.time_cyc[25]$_DFF_PN0_
+
+``scripts/scan_shift.sh`` flushed all eight chains of the stitched netlist
+(``PASS chain 0: 2186 flops, 66 bits compared, 0 wrong`` and likewise for
+the other seven).
+
+3 Clock trees
+=============
+
+The tree builder again put the ten clock gates on a tree of their own,
+ahead of the register tree, so each front end's gate enable loses 4.01 ns
+of setup skew. Setup repair resized 709 cells and inserted 208 buffers,
+and hold repair inserted 777 buffers.
+
+::
+
+    Clock core_clk
+       5.10 source latency u_regs.ch_en[7]$_DFFE_PN0P_/CLK ^
+      -1.41 target latency u_clkctl.g_fe[7].u_fe_gate.u_icg/CLK ^
+       4.01 setup skew
+
+The worst path after repair runs from the merge output into the
+coincidence unit, whose registers sit behind their own clock gate.
+
+::
+
+    u_merge.out_ev[59]$_DFFE_PN0P_/Q  u_coinc.local_pending[7]$_DFF_PN0_/D  -1.799
+
+4 Route
+=======
+
+The global route after the tree overflowed by 204,533, about as in r17
+(194,265), and again most on met2.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            368640        310656           84.27%            11 /  1 / 35352
+    met2            430665        483677          112.31%             2 / 20 / 109488
+    met3            457836        306121           66.86%             8 /  1 / 15648
+    met4            289492        260733           90.07%             1 /  7 / 44045
+    Total          1546633       1361187           88.01%            22 / 29 / 204533
+
+With the parasitics of the global route, the worst setup path at the slow
+corner is a front end's baseline update (-3.081 ns, TNS -560.5 ns), and
+the worst hold -0.171 ns, since no repair ran on the routed wires.
+
+::
+
+    g_ch[4].u_fe.e1_shift[0]$_DFF_PN0_/Q  g_ch[4].u_fe.base[15]$_DFFE_PN0P_/D  -3.081
+    u_timebase.p_cyc[18]$_DFFE_PN0P_/Q    u_timebase.s3_error[28]$_DFFE_PN0P_/D  -2.953

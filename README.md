@@ -91,3 +91,4 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make early` | `signoff --early` on the placed database |
 | `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
 | `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations |
+| `make sources` | the IR check's feed points at the ends of the met5 straps, written to `signoff/tsu_power.toml` from the power grid |

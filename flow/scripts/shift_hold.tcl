@@ -1,0 +1,30 @@
+# ============================================================================
+# shift_hold.tcl : hold repair in the scan shift mode
+# ============================================================================
+
+# The sign-off SDCs can't be read twice in one session, so this stage loads
+# the tree database with tsu_shift.sdc alone. Under scan_clk the register
+# tree of core_clk lands about 5 ns after the network and fabric trees, so
+# every capture from those domains into the core misses hold unless it is
+# repaired here. The functional mode never sees these paths as one clock.
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(FLOW_DIR)/constraints/tsu_shift.sdc
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
+
+estimate_parasitics -placement
+report_stage 4_2_shift_before_repair
+
+repair_timing -hold \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 20
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_2_shift
+
+write_db $::env(STAGE_OUT)

@@ -45,6 +45,7 @@ The stages are listed below with their scripts and databases.
 | Detailed placement, electrical repair on the legal placement | `detail_place.tcl` | `3_4_dpl.odb` |
 | Scan chains, by location | `scan_stitch.tcl` | `3_5_scan.odb`, `3_5_scan.chains` |
 | Clock trees, SRAM clock pins, setup and hold repair | `cts.tcl` | `4_1_cts.odb` |
+| Hold repair in the scan shift mode | `shift_hold.tcl` | `4_2_shift.odb` |
 | Global route, repair on routed wires, antennas | `route_global.tcl` | `5_1_grt.odb` |
 | Detailed route | `route_detail.tcl` | `5_2_route.odb` |
 | Fillers, supply hookup, DEF, netlist, extraction | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef` |
@@ -259,6 +260,17 @@ timed as in the final design.
 `fanout_tree.tcl` gives every net with more than 200 loads (`scan_en`,
 `core_rst_int_n`) a placed buffer tree, and `tsu_flow.sdc` bounds the
 fanout to 24, so that the remaining wide nets are split first.
+
+Under `scan_clk` the register tree of `core_clk` lands about 5 ns after
+the network and fabric trees (8.9 ns against 3.8 ns at the slow corner in
+r17), so every capture from those domains into the core misses hold in
+`shift`. `shift_hold.tcl` therefore repairs hold in a session that reads
+`tsu_shift.sdc` alone, after the functional repair of the tree stage. On
+r18's tree it inserted 613 buffers and took the shift hold slack from
+-3.306 to +0.050 ns. The functional setup slack fell from -1.799 to
+-2.145 ns, because a hold buffer on `ro_ready` for the shift input window
+lies on the readout gate's enable, which the early gate clock already
+makes critical (`clock_gate_skew` in `signoff/pending`).
 
 ## 8 Repair and global route
 

@@ -31,7 +31,7 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff ci check paths run clean FORCE
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture ci check paths run clean FORCE
 all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
@@ -163,6 +163,10 @@ handoff: $(HANDOFF)/tsu_slow.lib $(HANDOFF)/tsu_fast.lib $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/tsu.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/tsu.spef
 	cp $(FLOW_DIR)/constraints/tsu_func.sdc $(FLOW_DIR)/constraints/tsu_shift.sdc $(HANDOFF)/
+
+# Picture of the routed block, 900 pixels wide
+picture: $(RESULTS)/6_final.odb
+	STAGE_IN=$< PICTURE=$(REPORTS)/6_final_layout.png $(OPENROAD_GUI) $(FLOW_DIR)/scripts/layout_picture.tcl
 
 # ============================================================================
 # Checks

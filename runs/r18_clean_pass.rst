@@ -101,3 +101,22 @@ the worst hold -0.171 ns, since no repair ran on the routed wires.
 
     g_ch[4].u_fe.e1_shift[0]$_DFF_PN0_/Q  g_ch[4].u_fe.base[15]$_DFFE_PN0P_/D  -3.081
     u_timebase.p_cyc[18]$_DFFE_PN0P_/Q    u_timebase.s3_error[28]$_DFFE_PN0P_/D  -2.953
+
+The detailed route ran its first iteration (iteration 0) on 14 threads
+in 1 hour 23 minutes and left 843,039 violations, against 838,240 after
+the same iteration in r17. Shorts are 694,106 of them, spread over met1
+to met4.
+
+::
+
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing          0    164      0     13      0    412      0   4758      0
+    Metal Spacing        0      0  20689      0  15651      0  27687      0  15903
+    Recheck            153      0  10486      0  18561      0  24125      0  10263
+    Short                0     23 117169   3891 173574  18255 220389  18380 142425
+
+The picture shows the routed block (north up, ``make -f flow/flow.mk
+picture`` on r18's final database). Grey is signal wire on met1 to met4,
+dense everywhere but over the rings, whose obstructions show black.
+
+.. image:: r18_layout.png

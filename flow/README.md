@@ -52,6 +52,7 @@ The stages are listed below with their scripts and databases.
 | GDS (KLayout) | `def2stream.py` of ORFS | `6_final.gds` |
 | Hand-off views, one corner a session | `handoff.tcl` | `handoff/tsu.lef`, `tsu_slow.lib`, `tsu_fast.lib`, with copies of the GDS, netlist, SPEF and mode SDCs |
 | Global route of the placement, pictures | `global_route.tcl` | `4_grt.odb` |
+| Picture of the routed block (`make -f flow/flow.mk picture`) | `layout_picture.tcl` | `reports/6_final_layout.png` |
 
 Synthesis uses ABC's delay script (`ABC_AREA` = 1) on Yosys's own adders,
 without Yosys's first ABC pass (`-noabc`). Run r05 compares it with the

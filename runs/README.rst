@@ -31,6 +31,7 @@ r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    -- 
 r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --       853,491
 r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --       853,491
 r17    e46e401  GDS, sign-off       -4.394    -1,372      -3.959  194,265    460,764  1,267,523
+r18    bd8dd88  GDS                 -4.924    -974.5      -0.203  204,533    843,039  1,289,283
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -78,3 +79,10 @@ those of the func mode, the hold that of the shift mode. The overflow is
 that of the global route after the tree, the DRC count the detailed
 router's after its second iteration, and the area that of the cells after
 the tree, taps and fillers left out.
+
+r18 ran ``make signoff`` in a clean clone of bd8dd88, the frozen RTL,
+with the flow's defaults of that commit (record r18). Its timing is that
+of the flow's final report on the extracted layout at ss in the flow
+constraints, the DRC count the detailed router's after its first
+iteration, and the area that of the cells without taps and fillers. Its
+sign-off had not finished when the record was written.

@@ -78,7 +78,29 @@ coincidence unit, whose registers sit behind their own clock gate.
 
     u_merge.out_ev[59]$_DFFE_PN0P_/Q  u_coinc.local_pending[7]$_DFF_PN0_/D  -1.799
 
-4 Route
+4 Outline and utilization
+=========================
+
+The table gives the outline and the utilization of r18's final database,
+as ``scripts/check_floorplan.tcl`` measured it (``make floorcheck`` with
+``CHECK_DB`` on ``6_final.odb``). Utilization is the scan netlist's cell
+area over the core less the SRAMs and their 20 um halos.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+die                        1,879.78 x 2,810.72 um
+core                       1,859.78 x 2,790.72 um
+utilization                48.1% (1,003,725 over 2,087,984 um2)
+placed, with repair        60.1%
+placed cells               118,641, of which 10 SRAMs (no fill, tap or decap cells)
+=========================  ==========================================
+
+The same run found the SRAMs fixed in their orientations with 60 um gaps
+and 20 um halos, every signal pin on its edge, signals on met4 and below,
+every flop a scan flop, and all eight chains whole.
+
+5 Route
 =======
 
 The global route after the tree overflowed by 204,533, about as in r17
@@ -120,3 +142,15 @@ picture`` on r18's final database). Grey is signal wire on met1 to met4,
 dense everywhere but over the rings, whose obstructions show black.
 
 .. image:: r18_layout.png
+
+The flow's final report, on the extracted layout at the slow corner in
+the flow constraints, has the merge output into the coincidence unit as
+the worst path, at -4.924 ns (TNS -974.5 ns, hold -0.203 ns). The GDS
+was written 4 hours 14 minutes after the start.
+
+::
+
+    worst slack max -4.924
+    tns max -974.505
+    worst slack min -0.203
+    u_merge.out_ev[59]$_DFFE_PN0P_/Q  u_coinc.local_pending[7]$_DFF_PN0_/D  -4.924

@@ -12,12 +12,12 @@ primitives, and accepted captures are read out onto a 64-bit stream.
 Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
-The block is not signed off. The picture shows the layout of the first
-pass to GDS (north up, run r17, RTL of 6a3556e, placement of r16): eight
+The block is not signed off. The picture shows the routed layout of the
+pass from a clean checkout (north up, run r18, RTL of bd8dd88): eight
 ring memories in two columns, the two header memories in the central band,
 the front ends along the west edge. Its route is not clean.
 
-![Layout of the first pass](runs/r17_layout.png)
+![Layout of the pass from a clean checkout](runs/r18_layout.png)
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 97,906 cells, 84,325 without buffers, at synthesis | bd8dd88, r18 |
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
-| Routing | no overflow, met1 to met4 | overflow 194,265 at the global route after the tree; 460,764 violations after two detailed-route iterations, most of them shorts | e46e401, r17 |
+| Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts (r17: 194,265 and 460,764 after two) | bd8dd88, r18 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.2 mV) at 270 mW with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only (0.06% with every met5 pin as an ideal supply) | e46e401, r17 with feed points as in 0d5152e |
 | Sign-off | SIGNOFF PASS | not reached; r17 ran every check on a first, unclean layout: slack, clocks, electrical, routing, antenna, LVS, crossings and record fail, the DRC deck did not finish, and the other checks pass (record r17) | e46e401, r17 |
 
@@ -45,8 +45,8 @@ the specification, section 10, argues that neither can be seen at the
 ports from a simulated start). The bench also passes on the synthesized
 and final netlists of r17 from three random starts and from all ones. The
 scan chains are stitched by location, and `scripts/scan_shift.sh` flushed
-all eight chains (2,186 and 2,187 flops) of r17's final netlist; it fails
-on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
+all eight chains (2,186 and 2,187 flops) of r18's stitched netlist and of
+r17's final netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
 unknown after reset on r17's final netlist, and runs in CI on the
 synthesized netlist. The open items, each with its figure, are listed in
 `signoff/pending`.

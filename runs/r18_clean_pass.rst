@@ -154,3 +154,45 @@ was written 4 hours 14 minutes after the start.
     tns max -974.505
     worst slack min -0.203
     u_merge.out_ev[59]$_DFFE_PN0P_/Q  u_coinc.local_pending[7]$_DFF_PN0_/D  -4.924
+
+6 Own checks
+============
+
+On r18's final netlist, ``scripts/scan_shift.sh`` flushed all eight
+chains (``PASS chain 0: 2186 flops, 66 bits compared, 0 wrong`` and
+likewise for the others), and ``scripts/reset_sim.sh`` found every control
+output known after reset.
+
+::
+
+    reset_sim: PASS control outputs known for 200 core and 200 fab cycles from edge 14 of every clock after release
+
+7 Sign-off
+==========
+
+The whole sign-off run of ``make signoff`` started after the GDS, with 8
+jobs. It was stopped with the end of the working session, so it has no
+verdict and no report. The table lists the checks that had ended by then,
+in the order they ended.
+
+=============  ======  ==================================================
+Check          Result  Note
+=============  ======  ==================================================
+lock           N/A     the clone had no locked limits beside it
+design         pass    14 of 14
+size           pass    2 of 2
+bench          pass    18 of 18
+structure      pass    7 of 7
+coverage       pass    3 of 3
+placement      pass    4 of 4
+equiv          pass    6 of 6
+crossings      fail    12 of 13: every crossing passes, and the one miss
+                       is the stale pending row of r17's crossing miss
+grid           pass    7 of 7
+macros         pass    11 of 11
+parasitics     pass    3 of 3
+corners        pass    12 of 12
+gatesim        pass    24 of 24
+mutants        pass    2 of 2
+power          pass    5 of 5
+=============  ======  ==================================================

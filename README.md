@@ -45,9 +45,9 @@ the specification, section 10, argues that neither can be seen at the
 ports from a simulated start). The bench also passes on the synthesized
 and final netlists of r17 from three random starts and from all ones. The
 scan chains are stitched by location, and `scripts/scan_shift.sh` flushed
-all eight chains (2,186 and 2,187 flops) of r18's stitched netlist and of
-r17's final netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
-unknown after reset on r17's final netlist, and runs in CI on the
+all eight chains (2,186 and 2,187 flops) of r18's final netlist; it fails
+on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
+unknown after reset on r18's final netlist, and runs in CI on the
 synthesized netlist. The open items, each with its figure, are listed in
 `signoff/pending`.
 

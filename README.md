@@ -37,7 +37,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
 | Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts (r17: 194,265 and 460,764 after two) | bd8dd88, r18 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.2 mV) at 270 mW with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only (0.06% with every met5 pin as an ideal supply) | e46e401, r17 with feed points as in 0d5152e |
-| Sign-off | SIGNOFF PASS | not reached; r17 ran every check on a first, unclean layout: slack, clocks, electrical, routing, antenna, LVS, crossings and record fail, the DRC deck did not finish, and the other checks pass (record r17) | e46e401, r17 |
+| Sign-off | SIGNOFF PASS | not reached. r18's whole run was stopped before its end: the 15 checks that had ended pass, but for crossings' stale pending row, since removed (record r18). r17 ran every check on its layout: slack, clocks, electrical, routing, antenna, LVS, crossings and record failed, and its DRC deck did not finish (record r17) | bd8dd88, r18; e46e401, r17 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught on the RTL of bd8dd88;

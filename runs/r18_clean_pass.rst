@@ -171,9 +171,9 @@ output known after reset.
 ==========
 
 The whole sign-off run of ``make signoff`` started after the GDS, with 8
-jobs. It was stopped with the end of the working session, so it has no
-verdict and no report. The table lists the checks that had ended by then,
-in the order they ended.
+jobs. It was stopped after about 80 minutes, with the end of the working
+session, so it has no verdict and no report. The table lists the checks
+that had ended by then, in the order they ended.
 
 =============  ======  ==================================================
 Check          Result  Note
@@ -195,4 +195,40 @@ corners        pass    12 of 12
 gatesim        pass    24 of 24
 mutants        pass    2 of 2
 power          pass    5 of 5
+ir             pass    2 of 2, with every met5 pin as an ideal supply,
+                       since bd8dd88 predates the strap-end feed points
+exceptions     pass    3 of 3
+constrained    fail    18 of 19: the scan paths through the two lockup
+                       latches cross domains in func with no bound
+                       (pending row tsu:constrained)
+sdc            pass    25 of 25
+rtl            pass    6 of 6
+clocks         open    9 of 16, under the pending row tsu:clocks
+antenna        open    1,836 nets over a ratio, as in r17 (no antenna
+                       repair ran)
+electrical     open    6 of 19: 4,389 pins over the slew limit at ss
+                       (worst an SRAM data input, 32.3 ns) and 171 over
+                       the capacitance limit
+slack          open    38 of 48: func setup -5.800 ns at ss (merge output
+                       into the coincidence unit, 1,208 of 43,884
+                       endpoints, 1,568 ns in all), func hold -0.147 ns at
+                       ss and -0.100 ns at ff (3 and 16 endpoints), shift
+                       hold -3.728 ns at ss on 127 endpoints and output
+                       hold -2.348 ns on ahb_hrdata
+routing        open    4 of 25, under the pending row tsu:routing (for
+                       example 11,649 cut shorts on via3 and 8,145
+                       spacing faults on met1)
 =============  ======  ==================================================
+
+The clock misses repeat r17's, as the lines below show. They come from
+the early clock gates and from the core tree's lag behind the network
+tree under ``scan_clk``.
+
+::
+
+    fail port_skew/func/ss_100C_1v60/core_clk: 1.2148 ns (at most 0.5), u_readout.ro_data[35]$_DFFE_PN0P_/CLK at 4.447, mean 5.661; 118 of 428 port registers over
+    fail slew/func/tt_025C_1v80: 753.99 ps (at most 150), g_ch[7].u_fe.e4_amp[7]$_DFF_PN0_/CLK; 136 of 17494 pins over
+    fail port_skew/shift/ss_100C_1v60/scan_clk: 3.9437 ns (at most 1.2), u_netcap.snap_sec[3]$_DFFE_PP_/CLK at 6.794, mean 10.74; 285 of 17492 port registers over
+
+The checks that had not ended are drc, lvs, levels, goals, faults and
+record.

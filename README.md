@@ -28,16 +28,16 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.079 ns, TNS -0.117 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | bd8dd88, r18 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.394 ns, TNS -1,372 ns at ss in func (sign-off, extracted), on a route with 460,764 violations and no repair on the routed wires | e46e401, r17 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -5.800 ns at ss in func (sign-off, extracted), 1,208 of 43,884 endpoints, 1,568 ns in all, on a route with 843,039 violations and no repair on the routed wires | bd8dd88, r18 |
 | Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.711 ns at ss after routing (AHB address into the read data); net_clk met at placement | e46e401, r17; 9d65b3c, r11 |
-| Hold | 50 ps at ss and ff | func: -0.866 ns at ss and -0.558 ns at ff, both on a lockup latch's scan path that is since a false path, with 22 endpoints missing at tt and 30 at ff; shift: -3.959 ns at ss on 205 crossing endpoints captured on scan_clk | e46e401, r17 |
+| Hold | 50 ps at ss and ff | func: -0.147 ns at ss and -0.100 ns at ff (3 and 16 endpoints); shift: -3.728 ns at ss on 127 crossing endpoints captured on scan_clk, and output hold -2.348 ns on ahb_hrdata (34 of 193); r18 predates the shift hold stage of a732d84 | bd8dd88, r18 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 97,906 cells, 84,325 without buffers, at synthesis | bd8dd88, r18 |
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
 | Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts (r17: 194,265 and 460,764 after two) | bd8dd88, r18 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.2 mV) at 270 mW with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only (0.06% with every met5 pin as an ideal supply) | e46e401, r17 with feed points as in 0d5152e |
-| Sign-off | SIGNOFF PASS | not reached. r18's whole run was stopped before its end: the 15 checks that had ended pass, but for crossings' stale pending row, since removed (record r18). r17 ran every check on its layout: slack, clocks, electrical, routing, antenna, LVS, crossings and record failed, and its DRC deck did not finish (record r17) | bd8dd88, r18; e46e401, r17 |
+| Sign-off | SIGNOFF PASS | not reached. r18's whole run was stopped before drc, lvs and the closing checks had ended. Slack, clocks, electrical, routing and antenna fail under their pending rows, constrained fails on the lockup latches' scan paths, crossings failed only on a stale pending row (since removed), and the other 18 checks pass (record r18). r17's DRC deck did not finish either (record r17) | bd8dd88, r18; e46e401, r17 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught on the RTL of bd8dd88;

@@ -171,7 +171,7 @@ output known after reset.
 ==========
 
 The whole sign-off run of ``make signoff`` started after the GDS, with 8
-jobs. It was stopped after about 80 minutes, with the end of the working
+jobs. It was stopped after about 75 minutes, with the end of the working
 session, so it has no verdict and no report. The table lists the checks
 that had ended by then, in the order they ended.
 

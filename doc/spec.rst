@@ -111,6 +111,7 @@ AHB request to register file      toggle, held data  12.0 ns
 register file acknowledge         toggle, held data  12.0 ns
 TB_CTRL.K to network domain       static, 2 stages   12.0 ns
 reset views between domains       2-stage sync       12.0 ns
+scan paths of lockup latches      unused, scan_en 0  12.0 ns
 ================================  =================  ============================
 
 Held data is stable for at least one receiving cycle before its toggle is

@@ -39,14 +39,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan paths from one clock tree to another pass a lockup latch, which the
-# stitching adds. The functional clocks never clock them, because scan_en
-# is low whenever those clocks run, and their hold across two trees of
-# different periods cannot be met (-0.866 ns at ss in r17's func timing).
-# The shift mode times them on scan_clk. Before stitching this matches
-# nothing.
+# stitching adds. scan_en is low whenever the functional clocks run, so
+# these paths carry no data in this mode. They cross clock domains, so
+# they are bounded by the shortest period for setup and left free for
+# hold, which two trees of different periods cannot meet (-0.866 ns at ss
+# in r17). The shift mode times them on scan_clk. Before stitching this
+# matches nothing.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-  set_false_path -from [get_clocks {core_clk net_clk fab_clk}] -through $lockup_outputs
+  set functional [get_clocks {core_clk net_clk fab_clk}]
+  set_max_delay 12.0 -ignore_clock_latency -from $functional -through $lockup_outputs
+  set_false_path -hold -from $functional -through $lockup_outputs
 }
 
 # ============================================================================

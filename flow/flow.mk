@@ -31,7 +31,7 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture ci check paths run clean FORCE
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run clean FORCE
 all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
@@ -167,6 +167,13 @@ handoff: $(HANDOFF)/tsu_slow.lib $(HANDOFF)/tsu_fast.lib $(RESULTS)/6_final.gds
 # Picture of the routed block, 900 pixels wide
 picture: $(RESULTS)/6_final.odb
 	STAGE_IN=$< PICTURE=$(REPORTS)/6_final_layout.png $(OPENROAD_GUI) $(FLOW_DIR)/scripts/layout_picture.tcl
+
+# Signal nets and vertical tracks across each macro row
+CUTS_DB ?= $(RESULTS)/4_1_cts.odb
+
+cuts: $(CUTS_DB)
+	STAGE_IN=$(CUTS_DB) CUTS_OUT=$(REPORTS)/cuts.txt \
+	  openroad -no_init -exit $(FLOW_DIR)/scripts/cut_count.tcl 2>&1 | tee $(LOGS)/cuts.log
 
 # ============================================================================
 # Checks

@@ -18,6 +18,7 @@ The flow is run from the repository root with GNU make.
     make -f flow/flow.mk ci          # synthesis through global placement, then the gate
     make -f flow/flow.mk check       # scripts/check_floorplan.tcl on the placed design
     make -f flow/flow.mk paths       # worst setup paths in the func mode, by unit and cause
+    make -f flow/flow.mk cuts        # signal nets and vertical tracks across each macro row
 
 A stage is rerun when the hash of its inputs changes (input database or
 netlist, its script, the settings file, `load.tcl`, `report.tcl` and the SDC
@@ -53,6 +54,7 @@ The stages are listed below with their scripts and databases.
 | Hand-off views, one corner a session | `handoff.tcl` | `handoff/tsu.lef`, `tsu_slow.lib`, `tsu_fast.lib`, with copies of the GDS, netlist, SPEF and mode SDCs |
 | Global route of the placement, pictures | `global_route.tcl` | `4_grt.odb` |
 | Picture of the routed block (`make -f flow/flow.mk picture`) | `layout_picture.tcl` | `reports/6_final_layout.png` |
+| Nets and vertical tracks across each macro row (`make -f flow/flow.mk cuts`, `CUTS_DB` defaults to `4_1_cts.odb`) | `cut_count.tcl` | `reports/cuts.txt` |
 
 Synthesis uses ABC's delay script (`ABC_AREA` = 1) on Yosys's own adders,
 without Yosys's first ABC pass (`-noabc`). Run r05 compares it with the

@@ -416,6 +416,20 @@ if {[llength $problems]} {
   error "scan chains are broken"
 }
 
+# ============================================================================
+# Scan input buffers
+# ============================================================================
+# buffer_ports in resize.tcl met the scan inputs without loads, so each one
+# gets its port buffer here, beside its pin.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set box [$bterm getBBox]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -buffer_name scan_in_buffer -net_name scan_in_net \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
 # The lockup latches stand on their launching flops until legalized.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)

@@ -85,4 +85,5 @@ with the flow's defaults of that commit (record r18). Its timing is that
 of the flow's final report on the extracted layout at ss in the flow
 constraints, the DRC count the detailed router's after its first
 iteration, and the area that of the cells without taps and fillers. Its
-sign-off had not finished when the record was written.
+whole sign-off run, repeated with ``--record``, ended in SIGNOFF FAIL with
+20 checks passing, and wrote the first row of ``runs/signoff.csv``.

@@ -170,59 +170,76 @@ output known after reset.
 7 Sign-off
 ==========
 
-The whole sign-off run of ``make signoff`` started after the GDS, with 8
-jobs. It was stopped after about 75 minutes, with the end of the working
-session, so it has no verdict and no report. The table lists the checks
-that had ended by then, in the order they ended.
+The first whole sign-off run after the GDS was stopped after about 75
+minutes, with the end of a working session. The run was then repeated
+whole, with ``--record``, in the same clone and on the same build folder,
+with the sign-off files of 270aff7 (the pending list, and the IR check fed
+at the ends of the met5 straps). It took 2 hours 48 minutes on 8 jobs,
+most of it the kit's KLayout DRC deck (73 minutes) and the reading of its
+markers. The table lists every check.
+
+::
+
+    SIGNOFF FAIL tsu (not signed off): 20 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks, electrical, constrained; not applicable: lock, frozen, rebuilt, levels, faults
 
 =============  ======  ==================================================
 Check          Result  Note
 =============  ======  ==================================================
 lock           N/A     the clone had no locked limits beside it
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no committed view is listed
 design         pass    14 of 14
 size           pass    2 of 2
-bench          pass    18 of 18
 structure      pass    7 of 7
+bench          pass    18 of 18
 coverage       pass    3 of 3
-placement      pass    4 of 4
 equiv          pass    6 of 6
-crossings      fail    12 of 13: every crossing passes, and the one miss
-                       is the stale pending row of r17's crossing miss
+crossings      pass    12 of 12
+placement      pass    4 of 4
 grid           pass    7 of 7
-macros         pass    11 of 11
-parasitics     pass    3 of 3
-corners        pass    12 of 12
 gatesim        pass    24 of 24
 mutants        pass    2 of 2
-power          pass    5 of 5
-ir             pass    2 of 2, with every met5 pin as an ideal supply,
-                       since bd8dd88 predates the strap-end feed points
+parasitics     pass    3 of 3
+macros         pass    11 of 11
+corners        pass    12 of 12
+power          pass    5 of 5, 264.67 mW
+ir             pass    2 of 2, fed at the ends of the met5 straps
 exceptions     pass    3 of 3
-constrained    fail    18 of 19: the scan paths through the two lockup
-                       latches cross domains in func with no bound
-                       (pending row tsu:constrained)
 sdc            pass    25 of 25
 rtl            pass    6 of 6
-clocks         open    9 of 16, under the pending row tsu:clocks
-antenna        open    1,836 nets over a ratio, as in r17 (no antenna
+goals          pass    2 of 2 (merge_events_per_cycle 1,
+                       sample_to_merge_cycles 10)
+levels         N/A     no hardened block
+faults         N/A     no fault is listed
+antenna        open    1,836 nets and 2,384 pins over a ratio (no antenna
                        repair ran)
 electrical     open    6 of 19: 4,389 pins over the slew limit at ss
-                       (worst an SRAM data input, 32.3 ns) and 171 over
-                       the capacitance limit
+                       (worst a ring SRAM's din0, 32.3 ns), 171 over the
+                       capacitance limit, and 6 scan_in ports without a
+                       port buffer
 slack          open    38 of 48: func setup -5.800 ns at ss (merge output
                        into the coincidence unit, 1,208 of 43,884
                        endpoints, 1,568 ns in all), func hold -0.147 ns at
                        ss and -0.100 ns at ff (3 and 16 endpoints), shift
                        hold -3.728 ns at ss on 127 endpoints and output
                        hold -2.348 ns on ahb_hrdata
-routing        open    4 of 25, under the pending row tsu:routing (for
-                       example 11,649 cut shorts on via3 and 8,145
-                       spacing faults on met1)
+clocks         open    9 of 16: port skew of core_clk 1.215 ns and of
+                       scan_clk 3.944 ns at ss, clock pin slew 754 ps
+constrained    open    18 of 19: the scan paths through the two lockup
+                       latches cross domains in func with no bound
+routing        open    4 of 25: 134,322 shorts, and rule faults on met1 to
+                       met4 (for example 11,649 cut shorts on via3)
+lvs            open    8 of 11: 3,134 shorts, and router wires on the
+                       SRAMs' inner met1 at 433,008 and 127,230 points
+drc            open    3 of 27: 197,127 markers in 24 rules, most of them
+                       m2.7 (85,069), m2.2 (60,656) and m1.2 (27,345)
+record         fail    the pending row for the missing record, which this
+                       run wrote (runs/signoff.csv), so the row is removed
 =============  ======  ==================================================
 
-The clock misses repeat r17's, as the lines below show. They come from
-the early clock gates and from the core tree's lag behind the network
-tree under ``scan_clk``.
+Every open item stands under its pending row, with the figures above.
+The clock misses come from the early clock gates and from the core tree's
+lag behind the network tree under ``scan_clk``.
 
 ::
 
@@ -230,5 +247,18 @@ tree under ``scan_clk``.
     fail slew/func/tt_025C_1v80: 753.99 ps (at most 150), g_ch[7].u_fe.e4_amp[7]$_DFF_PN0_/CLK; 136 of 17494 pins over
     fail port_skew/shift/ss_100C_1v60/scan_clk: 3.9437 ns (at most 1.2), u_netcap.snap_sec[3]$_DFFE_PP_/CLK at 6.794, mean 10.74; 285 of 17492 port registers over
 
-The checks that had not ended are drc, lvs, levels, goals, faults and
-record.
+DRC, LVS, routing and antenna all follow from the route, which left
+shorts and spacing faults wherever the overflowing global route had more
+wires than tracks (route_overflow, record r19).
+
+::
+
+    fail rule/m2.2: 60656 of 'm2.2 : min. m2 spacing : 0.14um'
+    fail rule/m2.7: 85069 of 'm2.7 : min. m2 holes area : 0.14um²'
+    fail shorts: 3134 shorts: VDD [place28284/VPB (1377.70, 545.36)] with VSS [place28284/VNB (1377.70, 545.36)] ...
+
+Two misses were fixed in the constraints and scripts after this run, and
+take effect from the next pass: the lockup latches' scan paths are bounded
+in func (commit 085fe2f, which passed constrained on r18's database with
+``signoff run --only constrained,exceptions,sdc``), and each scan input
+gets a port buffer after stitching (commit a08f857).

@@ -35,9 +35,9 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000) | 97,906 cells, 84,325 without buffers, at synthesis | bd8dd88, r18 |
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
-| Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts (r17: 194,265 and 460,764 after two) | bd8dd88, r18 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.2 mV) at 270 mW with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only (0.06% with every met5 pin as an ideal supply) | e46e401, r17 with feed points as in 0d5152e |
-| Sign-off | SIGNOFF PASS | not reached. r18's whole run was stopped before drc, lvs and the closing checks had ended. Slack, clocks, electrical, routing and antenna fail under their pending rows, constrained fails on the lockup latches' scan paths, crossings failed only on a stale pending row (since removed), and the other 18 checks pass (record r18). r17's DRC deck did not finish either (record r17) | bd8dd88, r18; e46e401, r17 |
+| Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts; sign-off: 134,322 shorts and 197,127 DRC markers. The inner ring rows leave 1,179 vertical tracks for 1,401 and 1,571 crossing nets (record r19) | bd8dd88, r18; 64d3600, r19 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | bd8dd88, r18 with the feed points of 270aff7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL. 20 checks pass. Routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all of them after a route that overflowed. constrained was open on the lockup latches' scan paths (bounded since 085fe2f), and record failed only on the pending row for the missing record, which the run wrote (record r18) | bd8dd88, r18 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught on the RTL of bd8dd88;

@@ -32,6 +32,7 @@ r15    e048951  global route        -1.567    -37.1       +0.060  162,125    -- 
 r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --       853,491
 r17    e46e401  GDS, sign-off       -4.394    -1,372      -3.959  194,265    460,764  1,267,523
 r18    bd8dd88  GDS                 -4.924    -974.5      -0.203  204,533    843,039  1,289,283
+r19    085fe2f  global route        +0.068    0.000       +0.060  42,637     --       849,376
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -87,3 +88,10 @@ constraints, the DRC count the detailed router's after its first
 iteration, and the area that of the cells without taps and fillers. Its
 whole sign-off run, repeated with ``--record``, ended in SIGNOFF FAIL with
 20 checks passing, and wrote the first row of ``runs/signoff.csv``.
+
+r19 is a set of outline trials on the netlist of r18 with the flow of
+085fe2f (record r19). Its row gives the trial at 38% utilization: the
+timing of the legal placement and the overflow of a global route of that
+placement, before scan stitching and the clock tree. The area is that of
+the synthesized netlist. The same record counts the nets across each ring
+row with ``make -f flow/flow.mk cuts`` (64d3600).

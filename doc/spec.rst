@@ -322,6 +322,14 @@ rail.
 The outline numbers, derived from the first synthesis, are in the run
 records and in the floorplan script.
 
+The ring obstructions cover met1 to met4, so wires that cross a ring row
+use only the width beside the two rings, which is the core width less
+1,366 um. The global route offers about 2.39 vertical tracks per um there
+(met2 and met4 after its reserve). On the outline at 48% this is 493 um
+and 1,179 tracks, while 1,401 and 1,571 signal nets cross the two inner
+ring rows of the placed design (run r19). This floorplan therefore does
+not route with the present cell count, which is 2.4 times the planned one.
+
 9 Second stepping
 =================
 

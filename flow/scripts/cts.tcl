@@ -124,6 +124,37 @@ foreach entry $macro_clocks {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# ============================================================================
+# Test clock feed
+# ============================================================================
+# The tree builder places the root buffer of scan_clk among its sinks, over
+# 2 mm from the pin on the south edge, and leaves that wire on the port
+# (1,038 fF in r18). Clock buffers at the pin and halfway carry it.
+proc feed_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu  [$block getDbUnitsPerMicron]
+set port [$block findBTerm scan_clk]
+set pin  [$port getBBox]
+set root [lindex [[$port getNet] getITerms] 0]
+lassign [feed_location $root] root_x root_y
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+foreach fraction {0.0 0.5} {
+  set net  [$port getNet]
+  set x [expr {($pin_x + $fraction * ($root_x - $pin_x)) / double($dbu)}]
+  set y [expr {($pin_y + $fraction * ($root_y - $pin_y)) / double($dbu)}]
+  if {$fraction > 0} {
+    set net [[[[lindex [$net getITerms] 0] getInst] findITerm X] getNet]
+  }
+  insert_buffer -net [get_nets [$net getName]] \
+    -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -buffer_name scan_clk_feed -net_name scan_clk_feed \
+    -location [list $x $y]
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 

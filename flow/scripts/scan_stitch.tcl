@@ -420,12 +420,13 @@ if {[llength $problems]} {
 # Scan input buffers
 # ============================================================================
 # buffer_ports in resize.tcl met the scan inputs without loads, so each one
-# gets its port buffer here, beside its pin.
+# gets its port buffer here, beside its pin. A buf_4 there exceeded its
+# capacitance limit on three chains (0.40 pF against 0.35 pF at ss).
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set box [$bterm getBBox]
   insert_buffer -net [get_nets [[$bterm getNet] getName]] \
-    -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -buffer_cell sky130_fd_sc_hd__buf_8 \
     -buffer_name scan_in_buffer -net_name scan_in_net \
     -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }

@@ -45,7 +45,7 @@ The stages are listed below with their scripts and databases.
 | Setup repair | `repair_timing.tcl` | `3_3_timing.odb` |
 | Detailed placement, electrical repair on the legal placement | `detail_place.tcl` | `3_4_dpl.odb` |
 | Scan chains, by location | `scan_stitch.tcl` | `3_5_scan.odb`, `3_5_scan.chains` |
-| Clock trees, SRAM clock pins, setup and hold repair | `cts.tcl` | `4_1_cts.odb` |
+| Clock trees, SRAM clock pins, test clock feed, setup and hold repair | `cts.tcl` | `4_1_cts.odb` |
 | Hold repair in the scan shift mode | `shift_hold.tcl` | `4_2_shift.odb` |
 | Global route, repair on routed wires, antennas | `route_global.tcl` | `5_1_grt.odb` |
 | Detailed route | `route_detail.tcl` | `5_2_route.odb` |

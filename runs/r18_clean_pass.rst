@@ -257,8 +257,10 @@ wires than tracks (route_overflow, record r19).
     fail rule/m2.7: 85069 of 'm2.7 : min. m2 holes area : 0.14um²'
     fail shorts: 3134 shorts: VDD [place28284/VPB (1377.70, 545.36)] with VSS [place28284/VNB (1377.70, 545.36)] ...
 
-Two misses were fixed in the constraints and scripts after this run, and
-take effect from the next pass: the lockup latches' scan paths are bounded
-in func (commit 085fe2f, which passed constrained on r18's database with
-``signoff run --only constrained,exceptions,sdc``), and each scan input
-gets a port buffer after stitching (commit a08f857).
+Three misses were fixed in the constraints and scripts after this run,
+and take effect from the next pass. The lockup latches' scan paths are
+bounded in func (commit 085fe2f, which passed constrained on r18's
+database with ``signoff run --only constrained,exceptions,sdc``). Each
+scan input gets a port buffer after stitching (commit a08f857, buf_8 since
+5c9e9db). scan_clk is fed from its pin through two clock buffers, since
+the tree builder had put its root buffer 2.2 mm from the pin (5c9e9db).

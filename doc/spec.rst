@@ -186,6 +186,48 @@ leaves first), and its stamp is at most 8 cycles old when it enters, so any
 two heads differ by at most 40 cycles. The modular compare needs a range
 above twice that, and 256 leaves ample margin.
 
+3.4 Size
+--------
+
+The plan estimated about 39,000 cells, and the specification about 36,000
+(32,000 to 40,000). The flow's netlist has 97,906 cells at ``COINC_DEPTH``
+12 (84,325 without buffers, 17,492 flops), and no depth in the range comes
+near the estimate, so the planned size is corrected to 98,000 cells. No
+function was removed or added to move the count. The outline follows from
+this netlist at 48% and is fixed at RTL freeze (die area at most
+5,290,000 um2).
+
+The table below gives the scan netlist by unit. Synthesis flattens the
+design, so a cell keeps its unit's name only where it is a register or an
+instance of a wrapper. Every other cell is given the unit to which most of
+its neighbours belong, over nets of at most 40 pins, repeated until no cell
+changes (``flow/scripts/regions.tcl``, ``units.txt`` of the placement
+stage).
+
+==============  =======  =======  ==========  ======================================
+Unit            Plan     Cells    um2         Main content beyond the plan
+==============  =======  =======  ==========  ======================================
+tsu_merge       6,500    25,165   373,942     32 queue entries of the 169-bit event
+                                              record (5,408 flops), two transport
+                                              stages, pairwise key compares
+tsu_fe (8)      2,200    3,928    27,345      per copy, baseline and interpolator
+                                              arithmetic
+tsu_regs        2,500    14,409   106,916     event and drop counters (768 flops),
+                                              register read multiplexer
+tsu_coinc       7,500    14,038   177,076     local and remote stores with a window
+                                              compare per entry, accept slots
+tsu_timebase    3,000    9,159    85,459      delay line of 120-bit bundles (480
+                                              flops), PI filter
+tsu_readout     1,800    2,906    27,628
+tsu_ahb                  362      5,685       counted with tsu_regs in the plan
+tsu_netcap      400      260      5,847
+trim register            78       1,047       part of tsu_timebase in the RTL
+tsu_clkctl      100      96       1,294
+other                    10       68          constants with no attributed
+                                              neighbour
+total           39,400   97,906   1,003,725
+==============  =======  =======  ==========  ======================================
+
 4 Latency
 =========
 

@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+# cells: twice the planned size, which the first synthesis corrected to 98,000
+cells = 196000
 
 [limits]
 ir_drop_pct = 3
@@ -94,3 +95,8 @@ min = 1.0
 [[goal]]
 figure = "bench_sample_to_merge_cycles"
 max = 12
+
+# Outline at the starting utilization of 48%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5290000

@@ -33,7 +33,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Hold | 50 ps at ss and ff | func: -0.147 ns at ss and -0.100 ns at ff (3 and 16 endpoints); shift: -3.728 ns at ss on 127 crossing endpoints captured on scan_clk, and output hold -2.348 ns on ahb_hrdata (34 of 193); r18 predates the shift hold stage of a732d84 | bd8dd88, r18 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000) | 97,906 cells, 84,325 without buffers, at synthesis | bd8dd88, r18 |
+| Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis; the plan is corrected to 98,000 from this netlist (specification, section 3.4) | bd8dd88, r18 |
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
 | Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts; sign-off: 134,322 shorts and 197,127 DRC markers. The inner ring rows leave 1,179 vertical tracks for 1,401 and 1,571 crossing nets (record r19) | bd8dd88, r18; 64d3600, r19 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | bd8dd88, r18 with the feed points of 270aff7 |

@@ -63,6 +63,12 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# columns: the plan's two ring columns beside a west front-end strip;
+# rows: a row of four rings along each of the north and south edges
+export FLOORPLAN        = columns
+# rows only: front ends in the strips outside their rings (strip) or in
+# slices of the band along their rings (band)
+export FE_SIDE          = strip
 export CORE_UTIL_TARGET = 0.48
 export CORE_ASPECT      = 1.5
 export CORE_MARGIN      = 10
@@ -73,6 +79,7 @@ export ROW_CHANNEL      = 80
 export SOUTH_STRIP      = 80
 export COLUMN_CHANNEL   = 80
 export EAST_STRIP       = 40
+export HEADER_EAST      = 640
 export WEST_STRIP_MIN   = 120
 # Soft blockages only at the mouths of the row channels, as the plan has it.
 # Blocking the whole row channels and strips (CHANNEL_BLOCKAGE 1) left the
@@ -105,6 +112,8 @@ export CLOCK_LAYER_MIN   = met3
 # giant nets (global_place.tcl). In r15 this placed at -1.567 ns and routed
 # with 162,125 overflow, against -8.173 ns and 246,373 with neither mode.
 export PLACE_DENSITY      = 0.55
+# Every unit in a region of its own (regions.tcl)
+export PLACE_REGIONS      = 0
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_OVERFLOW = 30

@@ -26,12 +26,13 @@ STAMP    := $(FLOW_DIR)/scripts/stamp.sh
 OPENROAD     := openroad -no_init -threads $(NUM_CORES) -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(NUM_CORES) -exit
 SDC      := $(wildcard $(FLOW_DIR)/constraints/*.sdc)
-COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/report.tcl $(SDC)
+COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/report.tcl \
+            $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/areas.tcl $(SDC)
 
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run clean FORCE
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage clean FORCE
 all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
@@ -211,3 +212,26 @@ paths: $(PATHS_DB)
 #   make -f flow/flow.mk run SCRIPT=flow/scripts/report_cells.tcl STAGE_IN=...
 run:
 	STAGE_IN=$(STAGE_IN) $(OPENROAD) $(SCRIPT)
+
+# Global route of one database with the usage table by layer and area:
+#   make -f flow/flow.mk congestion CONG_DB=... CONG_NAME=...
+CONG_DB   ?= $(RESULTS)/3_4_dpl.odb
+CONG_NAME ?= $(notdir $(basename $(CONG_DB)))_map
+
+congestion: $(CONG_DB)
+	mkdir -p $(REPORTS) $(LOGS)
+	STAGE_IN=$(CONG_DB) CONG_NAME=$(CONG_NAME) $(OPENROAD_GUI) $(FLOW_DIR)/scripts/congestion_map.tcl 2>&1 \
+	  | tee $(LOGS)/congestion_$(CONG_NAME).log
+	python3 $(FLOW_DIR)/scripts/region_usage.py $(REPORTS)/$(CONG_NAME)_areas.txt $(REPORTS) $(CONG_NAME) \
+	  --out $(REPORTS)/$(CONG_NAME)_usage.txt
+	python3 $(FLOW_DIR)/scripts/usage_map.py $(REPORTS)/$(CONG_NAME)_gcells.csv $(REPORTS)/$(CONG_NAME)_usage.png
+
+# The same table from a database that holds a global route, without routing
+# it again:  make -f flow/flow.mk usage USAGE_DB=... USAGE_NAME=...
+USAGE_DB   ?= $(RESULTS)/4_grt.odb
+USAGE_NAME ?= $(notdir $(basename $(USAGE_DB)))
+
+usage: $(USAGE_DB)
+	mkdir -p $(REPORTS) $(LOGS)
+	STAGE_IN=$(USAGE_DB) USAGE_NAME=$(USAGE_NAME) $(OPENROAD) $(FLOW_DIR)/scripts/usage_table.tcl 2>&1 \
+	  | tee $(LOGS)/usage_$(USAGE_NAME).log

@@ -155,8 +155,7 @@ foreach fraction {0.0 0.5} {
     -location [list $x $y]
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 
 # ============================================================================
 # Timing repair on the built tree
@@ -176,8 +175,7 @@ repair_timing -hold \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent 20
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -7,15 +7,14 @@ source $::env(FLOW_DIR)/scripts/report.tcl
 
 source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 
 # Legalization moves cells by up to a few hundred um in the crowded rows,
 # which left 487 slew faults behind in r14 (up to 4.4 ns on one path), so
 # the electrical repair runs once more on the legal placement.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 optimize_mirroring
 check_placement -verbose
 

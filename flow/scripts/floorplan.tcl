@@ -46,20 +46,28 @@ set core_width [expr {sqrt($core_area / $aspect)}]
 # ============================================================================
 # Outline from the macro arrangement
 # ============================================================================
-# Two ring columns with a channel between them and a front-end strip to the
-# west. North to south: interface strip, two ring rows, the central band
-# with the header memories, two ring rows and a south strip.
+# columns: two ring columns with a channel between them and a front-end
+# strip to the west. North to south: interface strip, two ring rows, the
+# central band with the header memories, two ring rows and a south strip.
+# rows: one row of four rings along the north edge and one along the south
+# edge, the front ends in the strips outside them, and the band between the
+# rows. Each row needs its four rings and five gaps across.
 set spacing $::env(MACRO_SPACING)
-set row_channel $::env(ROW_CHANNEL)
-set column_channel $::env(COLUMN_CHANNEL)
-set east_strip $::env(EAST_STRIP)
 set north_strip $::env(NORTH_STRIP)
 set south_strip $::env(SOUTH_STRIP)
-set west_strip_min $::env(WEST_STRIP_MIN)
 set band_height [expr {$header_height + 2 * $spacing}]
 
-set min_width [expr {$west_strip_min + 2 * $ring_width + $column_channel + $east_strip}]
-set min_height [expr {4 * $ring_height + 2 * $row_channel + $north_strip + $south_strip + $band_height}]
+if {$::env(FLOORPLAN) eq "rows"} {
+  set min_width [expr {4 * $ring_width + 5 * $spacing}]
+  set min_height [expr {2 * $ring_height + 4 * $halo + $north_strip + $south_strip + $band_height}]
+} else {
+  set row_channel $::env(ROW_CHANNEL)
+  set column_channel $::env(COLUMN_CHANNEL)
+  set east_strip $::env(EAST_STRIP)
+  set west_strip_min $::env(WEST_STRIP_MIN)
+  set min_width [expr {$west_strip_min + 2 * $ring_width + $column_channel + $east_strip}]
+  set min_height [expr {4 * $ring_height + 2 * $row_channel + $north_strip + $south_strip + $band_height}]
+}
 set min_width [expr {max($min_width, $min_height / $aspect)}]
 
 set binding utilization

@@ -5,6 +5,11 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
+# Regions of the units, sized from their cell area (REPORTS/units.txt)
+if {$::env(PLACE_REGIONS)} {
+  regions_create $block $::env(MACRO_HALO)
+}
+
 # conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -31,6 +36,7 @@ global_placement \
 if {$::env(GPL_TIMING_DRIVEN)} {
   source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
   build_fanout_trees $block $::env(FANOUT_TREE_LIMIT)
+  regions_adopt $block
   global_placement \
     -density $::env(PLACE_DENSITY) \
     {*}$mode \

@@ -15,7 +15,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # buffers are legalized, because one left on an SRAM stops the router with
 # GRT-0229. After resize there is nothing to build.
 if {[build_fanout_trees $block $::env(FANOUT_TREE_LIMIT)]} {
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  legalize
 }
 
 set_routing_layers \
@@ -59,3 +59,11 @@ if {[gui::enabled]} {
   save_image -area $area -width 1000 $::env(REPORTS)/${stage}_congestion.png
   gui::dump_heatmap Routing $::env(REPORTS)/${stage}_congestion.csv
 }
+
+# Usage by area and layer, and its picture
+areas_write $block $::env(MACRO_HALO) $::env(REPORTS)/${stage}_areas.txt
+congestion_dump $stage {met1 met2 met3 met4}
+exec python3 $::env(FLOW_DIR)/scripts/region_usage.py $::env(REPORTS)/${stage}_areas.txt \
+  $::env(REPORTS) $stage --out $::env(REPORTS)/${stage}_usage.txt >@ stdout
+exec python3 $::env(FLOW_DIR)/scripts/usage_map.py $::env(REPORTS)/${stage}_gcells.csv \
+  $::env(REPORTS)/${stage}_usage.png

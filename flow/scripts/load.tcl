@@ -28,3 +28,6 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
+
+# Regions of the units and legalization within them
+source $::env(FLOW_DIR)/scripts/regions.tcl

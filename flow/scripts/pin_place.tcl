@@ -34,22 +34,46 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Central band between the inner ring rows.
-set band_low [lindex [span [dict get $rings 4]] 1]
-set band_high [lindex [span [dict get $rings 2]] 0]
-set band_mid [expr {($band_low + $band_high) / 2}]
-
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Central band between the inner ring rows
+if {$::env(FLOORPLAN) eq "rows"} {
+  set band_low [lindex [span [dict get $rings 4]] 1]
+  set band_high [lindex [span [dict get $rings 0]] 0]
+} else {
+  set band_low [lindex [span [dict get $rings 4]] 1]
+  set band_high [lindex [span [dict get $rings 2]] 0]
+}
+set band_mid [expr {($band_low + $band_high) / 2}]
+
 
 # ============================================================================
 # West: sample bus beside each ring row
 # ============================================================================
-# Channels 2r and 2r+1 share ring row r, and their front ends sit beside it.
-for {set row 0} {$row < 4} {incr row} {
-  lassign [span [dict get $rings [expr {2 * $row}]]] low high
+# columns: channels 2r and 2r+1 share ring row r, and their front ends sit
+# beside it. rows: channels 0 to 3 beside the north row, 4 to 7 beside the
+# south row. Each channel has 24 bits.
+if {$::env(FLOORPLAN) eq "rows"} {
+  set groups {{0 96} {4 96}}
+} else {
+  set groups {{0 48} {2 48} {4 48} {6 48}}
+}
+foreach group $groups {
+  lassign $group channel width
+  lassign [span [dict get $rings $channel]] low high
+  if {$::env(FLOORPLAN) eq "rows"} {
+    # the strip beside the row holds the front ends
+    if {$channel == 0} {
+      set high [expr {$die_height - 20}]
+    } else {
+      set low 20
+    }
+  }
+  set first [expr {24 * $channel}]
   set names {}
-  for {set bit [expr {48 * $row + 47}]} {$bit >= 48 * $row} {incr bit -1} {
+  for {set bit [expr {$first + $width - 1}]} {$bit >= $first} {incr bit -1} {
     lappend names "smp_data\[$bit\]"
   }
   pin_group left $low $high $names
@@ -71,15 +95,14 @@ set north [concat [bits nt_sec 40] [bits nt_cyc 28] nt_valid net_clk net_rst_n [
                   ahb_hsel [bits ahb_haddr 12] [bits ahb_htrans 2] ahb_hwrite [bits ahb_hsize 3] \
                   ahb_hready [bits ahb_hwdata 32] [bits ahb_hrdata 32] ahb_hreadyout ahb_hresp \
                   fab_clk fab_rst_n]
-# The strips along the north and south edges over the rings hold no logic,
-# so the pins of those edges stay above and below the west strip.
-set west_strip [expr {[[[dict get $rings 0] getBBox] xMin] / double($dbu)}]
-pin_group top 20 $west_strip $north
+# Spread over the whole edge, above the north strip's region
+pin_group top 20 [expr {$die_width - 20}] $north
 
 # ============================================================================
 # South: reset and test
 # ============================================================================
 set south [concat core_rst_n scan_clk test_mode scan_en [bits scan_in 8] [bits scan_out 8]]
+set west_strip [expr {[[[dict get $rings 0] getBBox] xMin] / double($dbu)}]
 pin_group bottom 20 $west_strip $south
 
 # ============================================================================

@@ -16,8 +16,7 @@ repair_timing -setup \
   -max_passes $::env(REPAIR_TIMING_PASSES) \
   -verbose
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 
 estimate_parasitics -placement
 report_stage 3_3_timing

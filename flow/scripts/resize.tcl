@@ -46,13 +46,11 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM output buffers: $sram_buffers"
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 
 estimate_parasitics -placement
 report_stage 3_2_resize

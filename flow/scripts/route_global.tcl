@@ -45,8 +45,7 @@ if {$::env(GRT_REPAIR)} {
     -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_buffer_percent 20
 
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  legalize
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS)/${stage}_congestion_repaired.rpt
 }

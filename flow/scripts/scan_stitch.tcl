@@ -432,8 +432,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # The lockup latches stand on their launching flops until legalized.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 check_placement
 
 set chain_file [open "[file rootname $::env(STAGE_OUT)].chains" w]

@@ -20,8 +20,7 @@ repair_timing -hold \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent 20
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -21,12 +21,15 @@ failures=()
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
   fi
 }
 
@@ -50,16 +53,29 @@ refuses() {
 
 jobs=${CI_JOBS:-8}
 placed=build/ci/3_1_legal.odb
+mkdir -p build/ci
 
-# function: lock, design, bench, coverage and mutants
-step function signoff run signoff/tsu.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# function: lock, design, bench, coverage and mutants. They need no flow
+# result, so they run beside synthesis and placement, on the cores that the
+# flow leaves (its stages take NUM_CORES of them).
+function_start=$SECONDS
+signoff run signoff/tsu.toml -j "$jobs" --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function >build/ci/function.log 2>&1 &
+function_pid=$!
+function_result() {
+  local status=0
+  wait "$function_pid" || status=$?
+  cat build/ci/function.log
+  echo "=== function: ran $((SECONDS - function_start)) s beside the flow"
+  return $status
+}
 
 # flow through global placement, with the landing gate on each constraint set.
 # The timing-driven second placement (GPL_TIMING_DRIVEN) is left out here: it
 # adds over an hour, and the checks below (constraints, taps, macros, pins,
 # supplies, chains) do not depend on where the placer puts the cells.
 step flow make --no-print-directory -f flow/flow.mk ci GPL_TIMING_DRIVEN=0
-mkdir -p build/ci
+step function function_result
 
 # four-state reset simulation of the synthesized netlist, and of a bad one
 synth_netlist=build/flow/results/1_synth.v
@@ -92,5 +108,5 @@ step flow_gate_bad_input refuses "names objects that do not exist" make --no-pri
 if ((failed)); then
   echo "ci: failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 ((failed == 0))

@@ -76,5 +76,13 @@ sources:
 reset:
 	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim
 
+# ----------------------------------------------------------------------------
+# Second stepping
+# ----------------------------------------------------------------------------
+# The patches in eco/ are applied to copies; the ECO starts from the routed
+# base database (flow/eco.mk).
+eco eco_bench eco_bench_base eco_count eco_count_bad eco_scan eco_signoff:
+	$(MAKE) --no-print-directory -f flow/eco.mk $@
+
 clean:
 	rm -rf build/flow build/signoff

@@ -58,15 +58,19 @@ mkdir -p build/ci
 # function: lock, design, bench, coverage and mutants. They need no flow
 # result, so they run beside synthesis and placement, on the cores that the
 # flow leaves (its stages take NUM_CORES of them).
-function_start=$SECONDS
-signoff run signoff/tsu.toml -j "$jobs" --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_function >build/ci/function.log 2>&1 &
+(
+  start=$SECONDS
+  signoff run signoff/tsu.toml -j "$jobs" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_function
+  status=$?
+  echo "=== function: ran $((SECONDS - start)) s beside the flow"
+  exit $status
+) >build/ci/function.log 2>&1 &
 function_pid=$!
 function_result() {
   local status=0
   wait "$function_pid" || status=$?
   cat build/ci/function.log
-  echo "=== function: ran $((SECONDS - function_start)) s beside the flow"
   return $status
 }
 
@@ -104,6 +108,13 @@ check_floorplan() {
 step floorplan check_floorplan flow/config.mk
 step floorplan_bad_input refuses "FAIL  pin scan_clk" check_floorplan build/ci/bad_floorplan.mk
 step flow_gate_bad_input refuses "names objects that do not exist" make --no-print-directory -f flow/flow.mk ci CI_SDC="$PWD/build/ci/bad_func.sdc"
+
+# second stepping: the patched bench with the rotation cases, the same
+# cases failing on the base RTL, and the cell count on a bad database dump
+step eco_bench make --no-print-directory -f flow/eco.mk eco_bench ECO_BUILD=$PWD/build/ci/eco NUM_CORES=4
+step eco_bench_base make --no-print-directory -f flow/eco.mk eco_bench_base ECO_BUILD=$PWD/build/ci/eco NUM_CORES=4
+step eco_count_bad_input refuses "FAIL eco_count: .*unparsed placement" \
+  python3 scripts/eco_count.py tests/cases/eco_count_bad.def tests/cases/eco_count_bad.def
 
 if ((failed)); then
   echo "ci: failed: ${failures[*]}"

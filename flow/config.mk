@@ -117,6 +117,10 @@ export PLACE_REGIONS      = 0
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_OVERFLOW = 30
+# The placer's own repair_design buffers are kept below this overflow. At 1
+# (always) they were 18,188 cells and 122,675 um2 on r18's placement. At 0
+# the repair after placement added more area and lost 0.9 ns (run r20).
+export GPL_KEEP_RESIZE    = 1
 export FANOUT_TREE_LIMIT  = 200
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0

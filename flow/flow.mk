@@ -173,6 +173,7 @@ picture: $(RESULTS)/6_final.odb
 CUTS_DB ?= $(RESULTS)/4_1_cts.odb
 
 cuts: $(CUTS_DB)
+	mkdir -p $(REPORTS) $(LOGS)
 	STAGE_IN=$(CUTS_DB) CUTS_OUT=$(REPORTS)/cuts.txt \
 	  openroad -no_init -exit $(FLOW_DIR)/scripts/cut_count.tcl 2>&1 | tee $(LOGS)/cuts.log
 

@@ -13,18 +13,7 @@ source $::env(FLOW_DIR)/scripts/areas.tcl
 set name $::env(CONG_NAME)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
-foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-global_route \
-  -congestion_report_file $::env(REPORTS)/${name}_congestion.rpt \
-  -congestion_iterations $::env(GRT_ITERATIONS) \
-  -allow_congestion \
-  -verbose
+route_globally $name
 
 areas_write $block $::env(MACRO_HALO) $::env(REPORTS)/${name}_areas.txt
 congestion_dump $name {met1 met2 met3 met4}

@@ -42,6 +42,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     {*}$mode \
     -timing_driven \
     -timing_driven_net_reweight_overflow $::env(GPL_TIMING_OVERFLOW) \
+    -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE) \
     -pad_left 1 \
     -pad_right 1
 }

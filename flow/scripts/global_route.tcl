@@ -18,22 +18,7 @@ if {[build_fanout_trees $block $::env(FANOUT_TREE_LIMIT)]} {
   legalize
 }
 
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
-
-# The reserve on met1 and met2 leaves room for pin access. It is set here
-# and never before placement, because the placer inflates cells by the same
-# factors.
-foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-global_route \
-  -congestion_report_file $::env(REPORTS)/${stage}_congestion.rpt \
-  -congestion_iterations $::env(GRT_ITERATIONS) \
-  -allow_congestion \
-  -verbose
+route_globally $stage
 
 estimate_parasitics -global_routing
 report_stage $stage

@@ -31,3 +31,20 @@ set block [ord::get_db_block]
 
 # Regions of the units and legalization within them
 source $::env(FLOW_DIR)/scripts/regions.tcl
+
+# Global route with the flow's layers and reserve. The reserve on met1 and
+# met2 leaves room for pin access. It is set here and never before
+# placement, because the placer inflates cells by the same factors.
+proc route_globally {name} {
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
+  foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route \
+    -congestion_report_file $::env(REPORTS)/${name}_congestion.rpt \
+    -congestion_iterations $::env(GRT_ITERATIONS) \
+    -allow_congestion \
+    -verbose
+}

@@ -13,19 +13,7 @@ read_sdc $::env(SDC_FILE)
 # ============================================================================
 # Route
 # ============================================================================
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
-
-foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-global_route \
-  -congestion_report_file $::env(REPORTS)/${stage}_congestion.rpt \
-  -congestion_iterations $::env(GRT_ITERATIONS) \
-  -allow_congestion \
-  -verbose
+route_globally $stage
 
 estimate_parasitics -global_routing
 report_stage ${stage}_before_repair

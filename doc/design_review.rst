@@ -10,7 +10,8 @@ and were given only the requirements and the plan. Each finding below came
 with a failing case and was fixed in the plan before the RTL was written.
 Cases C1 to C6 came from a second reading of the plan and were settled in
 the specification. Cases C7 to C10 came from the placement and route runs,
-the sign-off runs and the testbench. The table gives each case, its severity, the fix, and
+the sign-off runs and the testbench, and findings F1 to F3 from a reading of
+the revised floorplan. The table gives each case, its severity, the fix, and
 the testbench run or layout run that covers it.
 
 ====  ======================================  ========  ======================================  ===========================
@@ -83,4 +84,20 @@ C10   TB_CTRL.K crosses into the network      medium    Open. K is to cross thro
       the scan stitcher does not know their             inverted on both sides to keep its
       first stage and ended a chain segment             reset value of 4.
       on it.
+F1    The crossing count explains under a     high      The overflow is located by layer and    run r20 (usage by area
+      quarter of the overflow, so a bar on              area from the router's own gcell        and layer of r18's
+      crossings alone would pass a floorplan            grid, and every floorplan is judged     placement and of each
+      whose route still overflows.                      first by that table (below 90%, no      trial arrangement)
+                                                        overflow) and then by the crossings.
+                                                        Open, because no arrangement at 48%
+                                                        meets it (``route_overflow``).
+F2    A third of the cells had no region,     high      Every cell of the flow's scan netlist   run r20 (unit table and
+      because the regions were sized from               is given a unit by its name or its      region densities)
+      separate syntheses of each unit.                  neighbours, the regions are sized
+                                                        for the whole 1.0 mm2, and new cells
+                                                        join their driver's region. The
+                                                        regions tripled the overflow, so they
+                                                        are off by default.
+F3    The port table gives 179 north and 20   low       Counts corrected in the plan.           pin list check of the
+      south pins, not 180 and 21.                                                               pin stage (r20)
 ====  ======================================  ========  ======================================  ===========================

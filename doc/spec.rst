@@ -372,6 +372,18 @@ and 1,179 tracks, while 1,401 and 1,571 signal nets cross the two inner
 ring rows of the placed design (run r19). This floorplan therefore does
 not route with the present cell count, which is 2.4 times the planned one.
 
+Every unit can be given an exclusive placement region, sized from the
+cell area that the flow's scan netlist attributes to it (``PLACE_REGIONS``,
+section 3.4 for the areas). Front ends stand beside their rings, the band's
+units in the band, and the network capture, AHB slave and trim register in
+the north strip. The flow also has a second arrangement (``FLOORPLAN``
+``rows``), with four rings along each of the north and south edges and the
+band between them. Neither routes at 48%. On every outline of this size
+the global router's demand is 83 to 110% of its resource on met1 to met4,
+the overflow moves between the vertical layers (columns) and the
+horizontal ones (rows), and the regions raise it by packing the units
+denser (run r20). Regions are therefore off by default.
+
 9 Second stepping
 =================
 

@@ -33,6 +33,8 @@ r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    -- 
 r17    e46e401  GDS, sign-off       -4.394    -1,372      -3.959  194,265    460,764  1,267,523
 r18    bd8dd88  GDS                 -4.924    -974.5      -0.203  204,533    843,039  1,289,283
 r19    085fe2f  global route        +0.068    0.000       +0.060  42,637     --       849,376
+r20    5138016  tree, shift hold    -1.799    -51.8       +0.050  163,265    --       1,261,151
+r21    0083b3a  ECO, placed base    --        --          --      --         --       --
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -95,3 +97,14 @@ timing of the legal placement and the overflow of a global route of that
 placement, before scan stitching and the clock tree. The area is that of
 the synthesized netlist. The same record counts the nets across each ring
 row with ``make -f flow/flow.mk cuts`` (64d3600).
+
+r20 rebuilt r18's placement with the flow of 5138016 and took it through
+the tree and the shift-mode hold stage (record r20). Its timing is that of
+the flow's report after the tree in the flow constraints, its overflow that
+of a global route of the legal placement, and its area that of the cells
+after the hold stage, taps and fill left out. The same record tried unit
+regions and ring arrangements with the flow of d003554, none of which
+routed.
+
+r21 applied the second stepping as an ECO to the database of r20 after the
+shift-mode hold stage (record r21), and counted 152 new cells.

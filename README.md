@@ -35,8 +35,10 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis; the plan is corrected to 98,000 from this netlist (specification, section 3.4) | bd8dd88, r18 |
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
-| Routing | no overflow, met1 to met4 | overflow 204,533 at the global route after the tree; 843,039 violations after one detailed-route iteration, most of them shorts; sign-off: 134,322 shorts and 197,127 DRC markers. The inner ring rows leave 1,179 vertical tracks for 1,401 and 1,571 crossing nets (record r19) | bd8dd88, r18; 64d3600, r19 |
+| Routing | no overflow, met1 to met4 | overflow 163,265 on r18's legal placement rebuilt at 5138016 (90,601 of it over the ring rows, the vertical layers at 97.7% of their resource) and 204,533 after the tree in r18; 843,039 violations after one detailed-route iteration and, at sign-off, 134,322 shorts and 197,127 DRC markers (r18). Unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20) | bd8dd88, r18; 5138016 and d003554, r20 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | bd8dd88, r18 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | +0.378 ns from the pair results through the final select, -0.207 ns from head_valid, after the tree at ss with placement parasitics (record r20) | 5138016, r20 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 152 cells on the placed base after the tree; equiv, rtl, bench (with six rotation cases) and scan shift pass; the select path misses by 2.49 ns; routed part not run (record r21) | 0083b3a, r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL. 20 checks pass. Routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all of them after a route that overflowed. constrained was open on the lockup latches' scan paths (bounded since 085fe2f), and record failed only on the pending row for the missing record, which the run wrote (record r18) | bd8dd88, r18 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
@@ -92,3 +94,13 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
 | `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations |
 | `make sources` | the IR check's feed points at the ends of the met5 straps, written to `signoff/tsu_power.toml` from the power grid |
+| `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it) |
+| `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
+
+`.ci/run` took 12 min 13 s on 15 cores with other runs beside it (commit
+262b00b, before the ECO steps were added): the flow through global placement
+9 min 2 s with the function checks of `signoff` (lock, design, bench,
+coverage, mutants) running beside it, the early sign-off 1 min 47 s, and
+the reset, legalization, floorplan and bad-input checks 83 s together. The
+ECO bench steps add about 3 min. Before the function checks ran beside the
+flow, CI took 28.6 min.

@@ -92,3 +92,31 @@ File                Content
 
 The SRAMs have typical views only, so both timing models carry their
 derated typical delays. The models are not yet of a signed-off layout.
+
+7 Revisions
+===========
+
+Two revisions of the block are delivered from the same base layout. They
+differ only in the merge unit's order of tied events. The table gives the
+difference.
+
+===================  ============================  ==============================
+Item                 Base                          Second stepping
+===================  ============================  ==============================
+tie order            lowest channel first          rotating, starting after the
+                                                   last tied winner
+state                none                          3-bit pointer, cleared by the
+                                                   core reset
+made by              ``make``                      ``make eco`` on the routed base
+views                ``build/flow/handoff``        GDS, DEF and netlist in
+                                                   ``build/eco/results``, no
+                                                   timing model or abstract yet
+===================  ============================  ==============================
+
+Ports, pins, clocks, constraints, the macro placement and the grid are the
+same in both, so the integrator selects a revision by taking its GDS,
+netlist and timing models, and nothing else in the top changes. The
+second stepping is an ECO of at most 300 cells on the base's routed
+database. It has been applied to a placed base only (run r21), where its
+select path missed the period by 2.49 ns, so no view of it is yet fit for
+integration.

@@ -17,16 +17,20 @@
 #   ring_r0 .. ring_r3  ring macros of a row with their halos
 #   headers             header macros with their halos
 
+# Core outline in um
+proc core_box {block} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  return [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
+               [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+}
+
 proc tsu_areas {block halo} {
   if {$::env(FLOORPLAN) eq "rows"} {
     return [tsu_row_areas $block $halo]
   }
   set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set cx0 [expr {[$core xMin] / double($dbu)}]
-  set cy0 [expr {[$core yMin] / double($dbu)}]
-  set cx1 [expr {[$core xMax] / double($dbu)}]
-  set cy1 [expr {[$core yMax] / double($dbu)}]
+  lassign [core_box $block] cx0 cy0 cx1 cy1
 
   set rings {}
   set headers {}
@@ -127,11 +131,7 @@ proc tsu_lookup_areas {block halo} {
 # header macros, the north and south strips and the band between the rows
 proc tsu_row_areas {block halo} {
   set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set cx0 [expr {[$core xMin] / double($dbu)}]
-  set cy0 [expr {[$core yMin] / double($dbu)}]
-  set cx1 [expr {[$core xMax] / double($dbu)}]
-  set cy1 [expr {[$core yMax] / double($dbu)}]
+  lassign [core_box $block] cx0 cy0 cx1 cy1
   set boxes [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

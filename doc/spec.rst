@@ -379,7 +379,7 @@ units in the band, and the network capture, AHB slave and trim register in
 the north strip. The flow also has a second arrangement (``FLOORPLAN``
 ``rows``), with four rings along each of the north and south edges and the
 band between them. Neither routes at 48%. On every outline of this size
-the global router's demand is 83 to 110% of its resource on met1 to met4,
+the global router's demand is 83 to 120% of its resource on met1 to met4,
 the overflow moves between the vertical layers (columns) and the
 horizontal ones (rows), and the regions raise it by packing the units
 denser (run r20). Regions are therefore off by default.

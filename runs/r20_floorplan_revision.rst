@@ -6,12 +6,13 @@ r20 Floorplan revision: overflow by area, unit regions, rings
 ==============================================
 
 The placement of r18 was built again from a clean synthesis (97,906 cells)
-with the flow of 5138016, which differs from r18's bd8dd88 only after the
-legal placement (scan input buffers and the ``scan_clk`` feed). Its legal
-placement was routed globally as the flow does (``GRT_LAYER_ADJUST`` 0.45,
-0.35, 0.10 and 0.10, ten congestion iterations) with ``make -f
-flow/flow.mk congestion`` and counted by area and layer with
-``region_usage.py``. The total, 163,265, repeats record r19 exactly.
+with the flow of 5138016, which differs from r18's bd8dd88 in the scan
+input buffers, the ``scan_clk`` feed and the bound on the lockup latches'
+scan paths. Its legal placement was routed globally as the flow does
+(``GRT_LAYER_ADJUST`` 0.45, 0.35, 0.10 and 0.10, ten congestion
+iterations) with ``make -f flow/flow.mk congestion`` and counted by area
+and layer with ``region_usage.py``. The total, 163,265, repeats record r19
+exactly.
 
 The tables read the capacity and usage of every gcell from the router's
 grid in the database (``congestion_dump`` in ``areas.tcl``). The usage
@@ -105,7 +106,9 @@ therefore also placed by the routability-driven pass alone
 (``GPL_TIMING_DRIVEN`` 0, suffix b), which converged in all of them in 3
 to 10 minutes, and routed straight after it (``make -f flow/flow.mk
 gpl_grt``). P3 and A2b were legalized for that route without their fences,
-because the legalizer had not finished inside them after 40 minutes.
+because the legalizer had not finished inside them after 28 minutes.
+Without the fences P3 legalized in minutes and A3b in about 25, while A2b
+had still not finished after 35 minutes and was stopped.
 
 The arrangements are these.
 
@@ -143,6 +146,7 @@ P3                 552,183   98.7%   122.8%  108.0% row   6.07
 L1 (timing mode)   271,539   102.4%  75.7%   129.5% col   7.20
 L1b                325,939   106.9%  86.7%   134.7% col   7.11
 A2b                --        --      --      137.0% col   5.80
+A3b                686,963   129.0%  108.9%  114.8% col   6.07
 =================  ========  ======  ======  ===========  ==========
 
 The regions do what the plan meant for the crossings (P3's inner rows fall
@@ -151,8 +155,10 @@ the density where the units sit, and the overflow with it: P3 routes with
 three times b1's overflow. Rows of rings swap the vertical shortage of the
 columns for a horizontal one, and the header memories in the band become
 the worst cut (1,808 to 1,914 nets over 1,397 tracks). A2b has the shortest
-wire of all, 19% less than b1, but its legalization did not finish in 40
-minutes and its route was not measured.
+wire of all, 19% less than b1, but did not legalize, and its route was not
+measured. A3b moves the worst cut from 137.0% to 114.8%, but its
+legalization moved cells far (16.25 m of route against 6.07 m of half
+perimeter before it), and it routed worst of all.
 
 The picture shows L1's route, drawn as r18's above.
 
@@ -224,7 +230,7 @@ path (record r21).
 =========
 
 No arrangement meets the bar, and the unit regions make the route worse.
-On every outline of this size the router's demand is 83 to 110% of its
+On every outline of this size the router's demand is 83 to 120% of its
 resource on met1 to met4, so moving the rings only moves the overflow
 between the vertical and the horizontal layers, and fencing the units
 packs them denser. Record r19 found the same at lower utilization (42,637
@@ -236,7 +242,8 @@ the rows arrangement stay in the flow, off by default (``PLACE_REGIONS``,
 route stays open under ``route_overflow``.
 
 Not run or not judged: the legal placement of any region trial against the
-bar, since none met it at global placement; A2's route; detailed routing
-of any trial. The timing-driven placement with regions diverged in four of
-five trials, which is a fault of this flow with fences and not a property
-of the arrangements.
+bar, since none met it at global placement, the route of A2b, and detailed
+routing of any trial. The legalizer stalled or moved cells far on both
+arrangements with the front ends in the band, and the timing-driven placement with
+regions diverged in four of five trials. Both are faults of this flow with
+fences, not properties of the arrangements.

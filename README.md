@@ -97,10 +97,10 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it) |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 
-`.ci/run` took 15 min 10 s on 15 cores with one placement run beside it
-(commit 063d807). The flow through global placement took 8 min 46 s, and
-the function checks of `signoff` (lock, design, bench, coverage, mutants)
-ran beside it in 4 min 6 s. The early sign-off took 1 min 53 s, the ECO
-bench 2 min 12 s and its refusal on the base RTL 53 s, and the reset,
-legalization, floorplan and bad-input checks 86 s together. Before the
-function checks ran beside the flow, CI took 28.6 min.
+`.ci/run` took 9 min 57 s on 15 idle cores (commit 2d2b2b3). The flow
+through global placement took 5 min 30 s, and the function checks of
+`signoff` (lock, design, bench, coverage, mutants) ran beside it in 2 min
+40 s. The early sign-off took 1 min 19 s, the ECO bench 1 min 35 s and its
+refusal on the base RTL 36 s, and the reset, legalization, floorplan and
+bad-input checks 57 s together. Before the function checks ran beside the
+flow, CI took 28.6 min.

@@ -10,9 +10,10 @@ export TMPDIR := /tmp
 
 PLACED_ODB := $(abspath build/flow/results/3_1_gpl.odb)
 
-.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff sources reset scan_bad clean
+.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff sources reset scan_bad clean \
+        eco eco_bench eco_bench_base eco_count eco_count_bad eco_scan eco_signoff eco_handoff
 
-all: handoff
+all: handoff eco_handoff
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -43,11 +44,20 @@ floorcheck:
 # one of them even when an earlier one fails.
 FINAL_NETLIST := build/flow/results/6_final.v
 
+# Both revisions: the base, then the second stepping as an ECO on the
+# base's routed database. The ECO's sign-off runs only when its stage
+# has made a database.
+ECO_MAKE := $(MAKE) --no-print-directory -f flow/eco.mk
+
 signoff: gds
 	status=0; \
 	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) --out build/signoff/tsu || status=1; \
 	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim || status=1; \
 	scripts/scan_shift.sh --netlist $(FINAL_NETLIST) $(SCAN_ODB) build/signoff/scan_shift || status=1; \
+	if $(ECO_MAKE) eco; then \
+	  $(SIGNOFF) run signoff/tsu_eco.toml -j $(JOBS) --out build/signoff/tsu_eco || status=1; \
+	  $(ECO_MAKE) eco_scan || status=1; \
+	else echo "the ECO stage failed, so the second stepping is not signed off"; status=1; fi; \
 	exit $$status
 
 # Scan shift of the stitched database, and of a netlist with one chain cut
@@ -81,7 +91,7 @@ reset:
 # ----------------------------------------------------------------------------
 # The patches in eco/ are applied to copies; the ECO starts from the routed
 # base database (flow/eco.mk).
-eco eco_bench eco_bench_base eco_count eco_count_bad eco_scan eco_signoff:
+eco eco_bench eco_bench_base eco_count eco_count_bad eco_scan eco_signoff eco_handoff:
 	$(MAKE) --no-print-directory -f flow/eco.mk $@
 
 clean:

@@ -388,8 +388,11 @@ denser (run r20). Regions are therefore off by default.
 =================
 
 In the second stepping the merge rotates the priority among tied channels,
-starting after the last tied winner. It adds a 3-bit pointer and under 120
-gates to the final select of the merge loop. The base revision keeps at
+starting after the last tied winner. The winner's channel is held as a
+seven-bit thermometer code, so each pair's turn is one gate on register
+outputs in front of the final select of the merge loop. A 3-bit pointer
+with its decode in the select missed the period by 2.49 ns on the placed
+base (run r21). The base revision keeps at
 least 1.6 ns of setup slack on the merge loop at the slow corner for it.
 The change is applied as an ECO on the routed base database: the clock tree,
 macros and grid stay frozen, at most 300 cells are added or moved, new flops

@@ -1,8 +1,8 @@
 --- a/rtl/tsu_merge.sv
 +++ b/rtl/tsu_merge.sv
-@@ -215,6 +215,20 @@
-   logic [CHANNELS-1:0] tied;
-   logic                tie;
+@@ -223,6 +223,20 @@
+   // adds no decode to the select.
+   assign at_or_after = {tie_ge, 1'b1};
  
 +  // The equal results that count in the select are kept as nets of their
 +  // own, because the ECO moves the base select logic's inputs onto them.
@@ -13,7 +13,7 @@
 +    for (int i = 0; i < CHANNELS; i++) begin
 +      for (int j = i + 1; j < CHANNELS; j++) begin
 +        equal_turn[pair_index(i, j)] = equal_q[pair_index(i, j)]
-+                                     & ((tie_ptr < 3'(i)) | (tie_ptr >= 3'(j)));
++                                     & (!at_or_after[i] | at_or_after[j]);
 +      end
 +    end
 +  end
@@ -21,12 +21,12 @@
    // tie order, starting after the last tie winner
    always_comb begin
      logic lower_first;
-@@ -223,8 +237,7 @@
+@@ -231,8 +245,7 @@
      end
      for (int i = 0; i < CHANNELS; i++) begin
        for (int j = i + 1; j < CHANNELS; j++) begin
 -        lower_first = less_q[pair_index(i, j)]
--                    | (equal_q[pair_index(i, j)] & ((tie_ptr < 3'(i)) | (tie_ptr >= 3'(j))));
+-                    | (equal_q[pair_index(i, j)] & (!at_or_after[i] | at_or_after[j]));
 +        lower_first = less_q[pair_index(i, j)] | equal_turn[pair_index(i, j)];
          ahead[i][j] = lower_first;
          ahead[j][i] = !lower_first;

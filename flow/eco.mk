@@ -36,7 +36,7 @@ export REPORTS := $(ECO_REPORTS)
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: eco eco_src eco_synth eco_patch eco_count eco_count_bad eco_bench eco_bench_base eco_scan eco_signoff FORCE
+.PHONY: eco eco_src eco_synth eco_patch eco_count eco_count_bad eco_bench eco_bench_base eco_scan eco_signoff eco_handoff eco_views FORCE
 
 # Synthesis decides for itself whether it is out of date, so the layout
 # steps run in a second pass that sees its netlist as a plain file.
@@ -200,6 +200,30 @@ eco_count_bad:
 
 eco_scan: $(ECO_ODB)
 	$(FLOW_ROOT)/scripts/scan_shift.sh --netlist $(ECO_RESULTS)/6_eco.v $(ECO_ODB) $(ECO_BUILD)/scan_shift
+
+# ============================================================================
+# Hand-off views of the second stepping
+# ============================================================================
+# The same views as the base's (flow.mk), written by the same script from
+# the ECO database and its extraction: a timing model for each corner, each
+# in a session of its own, and the abstract LEF with the slow one.
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+$(ECO_HANDOFF)/tsu_%.lib: $(ECO_ODB) $(FLOW_DIR)/scripts/handoff.tcl $(FLOW_DIR)/constraints/tsu_func.sdc
+	mkdir -p $(ECO_HANDOFF)
+	STAGE_IN=$(ECO_ODB) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(FLOW_DIR)/constraints/tsu_func.sdc \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/handoff.tcl 2>&1 | tee $(ECO_LOGS)/handoff_$*.log
+
+eco_handoff:
+	$(ECO_MAKE) eco_synth
+	$(ECO_MAKE) eco_views
+
+eco_views: $(ECO_HANDOFF)/tsu_slow.lib $(ECO_HANDOFF)/tsu_fast.lib $(ECO_RESULTS)/6_eco.gds
+	test -s $(ECO_HANDOFF)/tsu.lef
+	cp $(ECO_RESULTS)/6_eco.gds $(ECO_HANDOFF)/tsu.gds
+	cp $(ECO_RESULTS)/6_eco.v $(ECO_HANDOFF)/tsu.v
+	cp $(ECO_RESULTS)/6_eco.spef $(ECO_HANDOFF)/tsu.spef
+	cp $(FLOW_DIR)/constraints/tsu_func.sdc $(FLOW_DIR)/constraints/tsu_shift.sdc $(ECO_HANDOFF)/
 
 # Sign-off of some groups or checks, each set in a folder of its own
 SIGNOFF_ONLY ?= logic

@@ -27,8 +27,8 @@ gds   = "$eco/results/6_eco.gds"
 start  = "$start"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["u_merge.tie_ptr*", "FILLER_*"]
-reason = "the tie pointer's three flops are new sinks of the merge unit's clock leaf, and filler cells are removed and placed again around the new cells; met5 and via4 carry only the power grid"
+except = ["u_merge.tie_ge*", "FILLER_*"]
+reason = "the seven flops of the last tie winner (a thermometer code) are new sinks of the merge unit's clock leaf, and filler cells are removed and placed again around the new cells; met5 and via4 carry only the power grid"
 
 # ---- directed cases of the rotating tie priority
 [[extra_bench]]

@@ -48,9 +48,8 @@ On the west edge the sample bus is placed in groups of 48 bits, each
 beside the ring row that its two channels write, with channel 0 at the
 north end. ``smp_valid`` and ``core_clk`` sit at the middle of the central
 band. The east pins span at least 600 um centred on the band. The north
-pins are spread over the whole edge, and the south pins lie between the
-west corner and the west edge of the rings. No pin is within 20 um of a
-corner.
+and south pins lie between the west corner and the west edge of the rings.
+No pin is within 20 um of a corner.
 
 3 Clocks and modes
 ==================

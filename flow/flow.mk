@@ -32,7 +32,7 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage clean FORCE
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage merge_loop clean FORCE
 all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
@@ -208,6 +208,14 @@ PATH_COUNT ?= 1000
 paths: $(PATHS_DB)
 	STAGE_IN=$(PATHS_DB) SDC_FILE=$(FLOW_DIR)/constraints/tsu_func.sdc PATH_COUNT=$(PATH_COUNT) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/report_paths.tcl 2>&1 | tee $(LOGS)/paths_$(notdir $(basename $(PATHS_DB))).log
+
+# Setup slack of the merge unit's select loop (finding R8)
+MERGE_DB ?= $(RESULTS)/6_final.odb
+
+merge_loop: $(MERGE_DB)
+	mkdir -p $(REPORTS)
+	STAGE_IN=$(MERGE_DB) SDC_FILE=$(FLOW_DIR)/constraints/tsu_func.sdc \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/merge_loop.tcl 2>&1 | tee $(REPORTS)/merge_loop_$(notdir $(basename $(MERGE_DB))).txt
 
 # One script on one database, for a look between stages:
 #   make -f flow/flow.mk run SCRIPT=flow/scripts/report_cells.tcl STAGE_IN=...

@@ -220,6 +220,44 @@ foreach inst $new_insts {
   dict set wanted [$inst getName] [$inst getLocation]
 }
 legalize
+
+# ============================================================================
+# Sizing on the new cells' paths
+# ============================================================================
+# A count of loads misses a long wire that a new gate takes over from a
+# register (eco_cell_37 drove 44 fF at 1.45 ns slew in run r22), so the
+# resizer sizes the new cells on the placed wires. Every base cell is
+# dont_touch, so nothing else changes, and the new cells are legalized again.
+estimate_parasitics -placement
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set masters_before [dict create]
+foreach inst $new_insts {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -repair_tns 100 -max_passes 20 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+set sized 0
+foreach inst $new_insts {
+  if {[[$inst getMaster] getName] ne [dict get $masters_before [$inst getName]]} {
+    incr sized
+  }
+}
+puts "eco: $sized new cells sized on their paths"
+legalize
+
 foreach inst $unlocked {
   $inst setPlacementStatus PLACED
 }

@@ -95,14 +95,21 @@ set north [concat [bits nt_sec 40] [bits nt_cyc 28] nt_valid net_clk net_rst_n [
                   ahb_hsel [bits ahb_haddr 12] [bits ahb_htrans 2] ahb_hwrite [bits ahb_hsize 3] \
                   ahb_hready [bits ahb_hwdata 32] [bits ahb_hrdata 32] ahb_hreadyout ahb_hresp \
                   fab_clk fab_rst_n]
-# Spread over the whole edge, above the north strip's region
-pin_group top 20 [expr {$die_width - 20}] $north
+# With regions the north units fill the north strip, and the pins spread
+# over the whole edge above it. Without them the north logic sits beside
+# the west strip, and spreading the pins cost 2.4 ns of placed slack on
+# the coincidence unit's inputs (run r22), so they stay above that strip.
+set west_strip [expr {[[[dict get $rings 0] getBBox] xMin] / double($dbu)}]
+if {$::env(PLACE_REGIONS)} {
+  pin_group top 20 [expr {$die_width - 20}] $north
+} else {
+  pin_group top 20 $west_strip $north
+}
 
 # ============================================================================
 # South: reset and test
 # ============================================================================
 set south [concat core_rst_n scan_clk test_mode scan_en [bits scan_in 8] [bits scan_out 8]]
-set west_strip [expr {[[[dict get $rings 0] getBBox] xMin] / double($dbu)}]
 pin_group bottom 20 $west_strip $south
 
 # ============================================================================

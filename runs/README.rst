@@ -35,6 +35,7 @@ r18    bd8dd88  GDS                 -4.924    -974.5      -0.203  204,533    843
 r19    085fe2f  global route        +0.068    0.000       +0.060  42,637     --       849,376
 r20    5138016  tree, shift hold    -1.799    -51.8       +0.050  163,265    --       1,261,151
 r21    0083b3a  ECO, placed base    --        --          --      --         --       --
+r22    874a7de  GDS, sign-off       -5.397    -925.9      -0.188  205,550    839,191  1,261,151
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -108,3 +109,9 @@ routed.
 
 r21 applied the second stepping as an ECO to the database of r20 after the
 shift-mode hold stage (record r21), and counted 152 new cells.
+
+r22 took r20's shift-hold database through the route, the GDS and the
+whole sign-off with the flow of 874a7de, after showing that this flow
+repeats r20's pin placement and global placement (record r22). Its row
+is read like r18's. Its sign-off ended in SIGNOFF OPEN with 22 checks
+passing and wrote the second version of ``runs/signoff.csv``.

@@ -12,12 +12,12 @@ primitives, and accepted captures are read out onto a 64-bit stream.
 Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
-The block is not signed off. The picture shows the routed layout of the
-pass from a clean checkout (north up, run r18, RTL of bd8dd88): eight
-ring memories in two columns, the two header memories in the central band,
-the front ends along the west edge. Its route is not clean.
+The block is not signed off. The picture shows the routed layout of run
+r22 (north up, flow of 874a7de, RTL of bd8dd88): eight ring memories in two
+columns, the two header memories in the central band, the front ends along
+the west edge. Its route is not clean.
 
-![Layout of the pass from a clean checkout](runs/r18_layout.png)
+![Layout of run r22](runs/r22_layout.png)
 
 ## Targets and results
 
@@ -28,18 +28,18 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.079 ns, TNS -0.117 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | bd8dd88, r18 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -5.800 ns at ss in func (sign-off, extracted), 1,208 of 43,884 endpoints, 1,568 ns in all, on a route with 843,039 violations and no repair on the routed wires | bd8dd88, r18 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.711 ns at ss after routing (AHB address into the read data); net_clk met at placement | e46e401, r17; 9d65b3c, r11 |
-| Hold | 50 ps at ss and ff | func: -0.147 ns at ss and -0.100 ns at ff (3 and 16 endpoints); shift: -3.728 ns at ss on 127 crossing endpoints captured on scan_clk, and output hold -2.348 ns on ahb_hrdata (34 of 193); r18 predates the shift hold stage of a732d84 | bd8dd88, r18 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -6.206 ns at ss in func (sign-off, extracted), 1,217 of 43,886 endpoints, 1,544 ns in all, on a route with 839,191 violations and no repair on the routed wires | 874a7de, r22 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.220 ns at ss after routing (AHB address into the read data, the flow's report on the extracted layout); net_clk met at placement | 874a7de, r22; 9d65b3c, r11 |
+| Hold | 50 ps at ss and ff | func: -0.140 ns at ss and -0.089 ns at ff (4 and 9 scan paths into u_coinc); shift: -0.140 ns at ss on 7 endpoints, the same paths. The shift hold stage removed r18's shift misses (-3.728 ns) and its output hold miss on ahb_hrdata | 874a7de, r22 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis; the plan is corrected to 98,000 from this netlist (specification, section 3.4) | bd8dd88, r18 |
 | Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
-| Routing | no overflow, met1 to met4 | overflow 163,265 on r18's legal placement rebuilt at 5138016 (90,601 of it over the ring rows, the vertical layers at 97.7% of their resource) and 204,533 after the tree in r18; 843,039 violations after one detailed-route iteration and, at sign-off, 134,322 shorts and 197,127 DRC markers (r18). Unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20) | bd8dd88, r18; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | bd8dd88, r18 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | +0.378 ns from the pair results through the final select, -0.207 ns from head_valid, after the tree at ss with placement parasitics (record r20) | 5138016, r20 |
+| Routing | no overflow, met1 to met4 | overflow 163,265 on r18's legal placement rebuilt at 5138016 (90,601 of it over the ring rows, the vertical layers at 97.7% of their resource) and 204,533 after the tree in r18; 205,550 after the tree in r22, with 839,191 violations after one detailed-route iteration and, at sign-off, 134,590 shorts and 197,482 DRC markers (r22). Unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20) | 874a7de, r22; 5138016 and d003554, r20 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 874a7de, r22 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.338 ns from the pair results and -1.897 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); +0.378 and -0.207 ns after the tree with placement parasitics | 874a7de, r22; 5138016, r20 |
 | Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 152 cells on the placed base after the tree; equiv, rtl, bench (with six rotation cases) and scan shift pass; the select path misses by 2.49 ns; routed part not run (record r21) | 0083b3a, r21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL. 20 checks pass. Routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all of them after a route that overflowed. constrained was open on the lockup latches' scan paths (bounded since 085fe2f), and record failed only on the pending row for the missing record, which the run wrote (record r18) | bd8dd88, r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all of them after a route that overflowed (record r22). r18 ended in SIGNOFF FAIL with 20 checks passing | 874a7de, r22 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught on the RTL of bd8dd88;
@@ -47,9 +47,9 @@ the specification, section 10, argues that neither can be seen at the
 ports from a simulated start). The bench also passes on the synthesized
 and final netlists of r17 from three random starts and from all ones. The
 scan chains are stitched by location, and `scripts/scan_shift.sh` flushed
-all eight chains (2,186 and 2,187 flops) of r18's final netlist; it fails
+all eight chains (2,186 and 2,187 flops) of r22's final netlist; it fails
 on a cut chain (run r08). `scripts/reset_sim.sh` found no control output
-unknown after reset on r18's final netlist, and runs in CI on the
+unknown after reset on r22's final netlist, and runs in CI on the
 synthesized netlist. The open items, each with its figure, are listed in
 `signoff/pending`.
 

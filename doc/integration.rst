@@ -318,8 +318,9 @@ by taking the views from one folder or the other, and nothing else in the
 top changes. The second stepping is an ECO of at most 300 cells on the
 base's routed database.
 
-So far the second stepping has been applied to a placed base only (run
-r21), in an earlier form that held the last tie winner as a three-bit
-pointer. There its select path missed the period by 2.49 ns. The routed
-ECO has not yet run, and no run of the thermometer form is recorded, so no
-view of the second stepping is yet fit for integration.
+The second stepping was applied to the routed base of run r22 with 146
+new cells, and it is equivalent to its patched RTL. Both revisions' views
+are written from layouts that are not signed off (run r22), so neither is
+yet fit for integration. In particular the merge unit's select path misses
+the period in both, by 1.90 ns in the base and 3.55 ns in the second
+stepping.

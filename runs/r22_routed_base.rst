@@ -101,7 +101,46 @@ head flags      -0.207 ns                     -1.897 ns
 The routed figures rest on a route with shorts and detours, but they show
 that the base holds none of the 1.6 ns that finding R8 asks for.
 
-5 Not run
+5 Second stepping on the routed base
+====================================
+
+``make eco`` applied the second stepping to r22's routed database. Its
+patch now holds the last tie winner as a seven-bit thermometer code
+(``u_merge.tie_ge``), so each pair's turn is one gate on register outputs.
+The stage sizes the new cells with ``repair_timing`` while every base
+cell is ``dont_touch``. On r20's placed database this took the select path
+from the tie winner from -1.925 to -1.260 ns, against -2.49 ns for the
+three-bit pointer of r21.
+
+=================================  ==============================================
+Check                              Result
+=================================  ==============================================
+cells (``eco_count.py``)           146 added (7 flops), 0 removed, resized or
+                                   moved, limit 300
+``eco_patch.py`` self-check        0 of 24,652 endpoints differ on 7 fresh seeds
+signoff ``equiv``, ``rtl``,        pass
+``bench`` (six rotation cases)
+signoff ``frozen``                 9 of 9 after the filler exception was dropped
+                                   (it matched no change)
+scan shift of the ECO netlist      all eight chains flush, chain 6 has 2,193 flops
+detailed route                     one iteration, 14 min 25 s on 7 threads,
+                                   634,442 violations
+antenna                            5 of 202 touched nets over the ratio, no
+                                   repair (see below)
+merge loop, routed, extracted      -2.684 ns pair results, -3.554 ns head flags,
+                                   -2.792 ns tie winner
+=================================  ==============================================
+
+The router rework covers the whole database, not only the touched nets.
+Its one iteration starts from the base's violations and leaves 634,442 of
+them, so the ECO's routed figures move with the base's unfinished route.
+
+Its first routed run repaired antennas on every net of the base and
+inserted 11,805 diodes in three rounds before it was stopped, far over the
+limit of 300 cells. The stage now repairs antennas only when the base
+itself has none, and otherwise only checks the touched nets.
+
+6 Not run
 =========
 
 Antenna repair, repair on the routed wires and further router iterations

@@ -21,14 +21,13 @@ odb   = "$eco/results/6_eco.odb"
 gds   = "$eco/results/6_eco.gds"
 
 # ---- what the ECO leaves as it was
-# The new flops of the tie pointer join existing clock leaves, and the fill
-# around the new cells is placed again.
+# The new flops of the last tie winner join an existing clock leaf.
 [frozen]
 start  = "$start"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["u_merge.tie_ge*", "FILLER_*"]
-reason = "the seven flops of the last tie winner (a thermometer code) are new sinks of the merge unit's clock leaf, and filler cells are removed and placed again around the new cells; met5 and via4 carry only the power grid"
+except = ["u_merge.tie_ge*"]
+reason = "the seven flops of the last tie winner (a thermometer code) are new sinks of the merge unit's clock leaf; met5 and via4 carry only the power grid"
 
 # ---- directed cases of the rotating tie priority
 [[extra_bench]]

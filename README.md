@@ -38,7 +38,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Routing | no overflow, met1 to met4 | overflow 163,265 on r18's legal placement rebuilt at 5138016 (90,601 of it over the ring rows, the vertical layers at 97.7% of their resource) and 204,533 after the tree in r18; 205,550 after the tree in r22, with 839,191 violations after one detailed-route iteration and, at sign-off, 134,590 shorts and 197,482 DRC markers (r22). Unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20) | 874a7de, r22; 5138016 and d003554, r20 |
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 874a7de, r22 with the feed points of 270aff7 |
 | Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.338 ns from the pair results and -1.897 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); +0.378 and -0.207 ns after the tree with placement parasitics | 874a7de, r22; 5138016, r20 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 146 cells (7 flops) on r22's routed base; equiv, rtl, frozen, bench (with six rotation cases) and scan shift pass; the select loop misses by 2.68 to 3.55 ns on its route (-1.34 to -1.90 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base (record r22) | 874a7de and the ECO stage of this commit, r22 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 146 cells (7 flops) on r22's routed base; equiv, rtl, frozen, bench (with six rotation cases) and scan shift pass; the select loop misses by 2.68 to 3.55 ns on its route (-1.34 to -1.90 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base (record r22) | 874a7de with the ECO stage of 003cba0, r22 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all of them after a route that overflowed (record r22). r18 ended in SIGNOFF FAIL with 20 checks passing | 874a7de, r22 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of

@@ -131,6 +131,15 @@ merge loop, routed, extracted      -2.684 ns pair results, -3.554 ns head flags,
                                    -2.792 ns tie winner
 =================================  ==============================================
 
+The whole sign-off of the ECO (``signoff run signoff/tsu_eco.toml``) ended
+in SIGNOFF FAIL with 22 checks passing. It failed on the base's open
+classes (routing, antenna, drc, lvs, slack, clocks and electrical), on
+``frozen`` and on ``record``. The frozen failure was the filler exception,
+which matched no change and has been removed. The record failure is the
+missing row for the second stepping in ``runs/signoff.csv``. The ECO's
+open classes and the record are now listed under ``tsu_eco`` in
+``signoff/pending``, with the figures of this run.
+
 The router rework covers the whole database, not only the touched nets.
 Its one iteration starts from the base's violations and leaves 634,442 of
 them, so the ECO's routed figures move with the base's unfinished route.
@@ -140,7 +149,15 @@ inserted 11,805 diodes in three rounds before it was stopped, far over the
 limit of 300 cells. The stage now repairs antennas only when the base
 itself has none, and otherwise only checks the touched nets.
 
-6 Not run
+6 Release runs
+==============
+
+``signoff run signoff/tsu.toml --release`` on the base ended in SIGNOFF
+FAIL with 23 checks passing (``record`` passes once ``runs/signoff.csv``
+holds r22's figures), and with the seven open classes failing, because a
+release bar admits no open item.
+
+7 Not run
 =========
 
 Antenna repair, repair on the routed wires and further router iterations

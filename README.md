@@ -53,6 +53,15 @@ unknown after reset on r22's final netlist, and runs in CI on the
 synthesized netlist. The open items, each with its figure, are listed in
 `signoff/pending`.
 
+## Release
+
+Release 1.0 has not been made, because neither revision is signed off.
+`signoff run signoff/tsu.toml --release` on the base of run r22 ended in
+SIGNOFF FAIL: 23 checks pass, and routing, antenna, drc, lvs, slack, clocks
+and electrical fail, all of them after a route that overflows. Each of
+them is listed in `signoff/pending` with its figure and cause. The hand-off
+views of both revisions build (`make`), but they come from these layouts.
+
 ## RTL freeze
 
 The RTL is frozen as of commit bd8dd88. A later change to `rtl/` needs a
@@ -89,12 +98,13 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make function` | lock, design, bench, coverage and mutants by `signoff` |
 | `make place` | synthesis through detailed placement |
 | `make gds` | every stage to the GDS |
-| `make` | the GDS and the hand-off views in `build/flow/handoff`: abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs |
+| `make` | the GDS and the hand-off views of both revisions, in `build/flow/handoff` and `build/eco/handoff`: abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs |
 | `make early` | `signoff --early` on the placed database |
 | `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
-| `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations |
+| `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations, then the ECO of the second stepping with its sign-off and shift simulation |
 | `make sources` | the IR check's feed points at the ends of the met5 straps, written to `signoff/tsu_power.toml` from the power grid |
-| `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it) |
+| `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it, `make eco_handoff` writes its views) |
+| `make -f flow/flow.mk merge_loop MERGE_DB=...` | the worst setup slack of the merge unit's select loop from each group of its registers |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 
 `.ci/run` took 9 min 57 s on 15 idle cores (commit 2d2b2b3). The flow

@@ -37,9 +37,9 @@ R6    With K = 1 a snapshot is replaced       medium    K is clamped to at least
       while the core loads it.                                                                  ``timebase``
 R7    Port 1 address pins on the bottom       medium    Counted in channel widths and           global route of the first
       edge of both memories.                            orientation.                            floorplan (runs/)
-R8    The ECO reserve fits neither merge      high      Less and equal results for every pair,  trial placement of the
-      structure.                                        tie-break in the final select only,     patched merge (runs/)
-                                                        1.6 ns reserve.
+R8    The ECO reserve fits neither merge      high      Less and equal results for every pair,  ``merge_loop`` on runs
+      structure.                                        tie-break in the final select only,     r20 and r22, not met
+                                                        1.6 ns reserve.                         (-1.34 ns routed)
 R9    ``scan_en`` constant in every timing    medium    ``scan_en`` is a timed input in         ``shift`` timing at
       mode leaves the enable tree untimed.              ``shift``.                              sign-off
 R10   A header macro at the east edge         medium    Header macros stand away from the east  global route of the first

@@ -155,7 +155,10 @@ itself has none, and otherwise only checks the touched nets.
 ``signoff run signoff/tsu.toml --release`` on the base ended in SIGNOFF
 FAIL with 23 checks passing (``record`` passes once ``runs/signoff.csv``
 holds r22's figures), and with the seven open classes failing, because a
-release bar admits no open item.
+release bar admits no open item. The same run on the second stepping ended
+in SIGNOFF FAIL with 23 checks passing. ``frozen`` passes there, and
+``record`` fails with the seven classes, because no whole run of the
+second stepping has written its figures to ``runs/signoff.csv``.
 
 7 Not run
 =========

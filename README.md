@@ -58,8 +58,11 @@ synthesized netlist. The open items, each with its figure, are listed in
 Release 1.0 has not been made, because neither revision is signed off.
 `signoff run signoff/tsu.toml --release` on the base of run r22 ended in
 SIGNOFF FAIL: 23 checks pass, and routing, antenna, drc, lvs, slack, clocks
-and electrical fail, all of them after a route that overflows. Each of
-them is listed in `signoff/pending` with its figure and cause. The hand-off
+and electrical fail, all of them after a route that overflows. The same run
+on the second stepping (`signoff/tsu_eco.toml`, ECO stage of 003cba0) also
+ended in SIGNOFF FAIL with 23 checks passing, on the same seven classes and
+on the missing row of its figures in `runs/signoff.csv`. Each of them is
+listed in `signoff/pending` with its figure and cause. The hand-off
 views of both revisions build (`make`), but they come from these layouts.
 
 ## RTL freeze

@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 PLACED_ODB := $(abspath build/flow/results/3_1_gpl.odb)
 
-.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff sources reset scan_bad clean \
+.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff signoff_eco sources reset scan_bad clean \
         eco eco_bench eco_bench_base eco_count eco_count_bad eco_scan eco_signoff eco_handoff
 
 all: handoff eco_handoff
@@ -44,21 +44,30 @@ floorcheck:
 # one of them even when an earlier one fails.
 FINAL_NETLIST := build/flow/results/6_final.v
 
-# Both revisions: the base, then the second stepping as an ECO on the
-# base's routed database. The ECO's sign-off runs only when its stage
-# has made a database.
+# Both revisions: the base, and beside its sign-off the second stepping as
+# an ECO on the base's routed database. The ECO's sign-off runs only when
+# its stage has made a database. RECORD=--record renews runs/signoff.csv.
 ECO_MAKE := $(MAKE) --no-print-directory -f flow/eco.mk
+RECORD   ?=
 
 signoff: gds
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) --out build/signoff/tsu || status=1; \
+	$(MAKE) --no-print-directory signoff_eco >build/signoff/eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) $(RECORD) --out build/signoff/tsu || status=1; \
 	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim || status=1; \
 	scripts/scan_shift.sh --netlist $(FINAL_NETLIST) $(SCAN_ODB) build/signoff/scan_shift || status=1; \
-	if $(ECO_MAKE) eco; then \
-	  $(SIGNOFF) run signoff/tsu_eco.toml -j $(JOBS) --out build/signoff/tsu_eco || status=1; \
-	  $(ECO_MAKE) eco_scan || status=1; \
-	else echo "the ECO stage failed, so the second stepping is not signed off"; status=1; fi; \
+	wait $$eco || status=1; \
+	cat build/signoff/eco.log; \
 	exit $$status
+
+signoff_eco:
+	if $(ECO_MAKE) eco; then \
+	  status=0; \
+	  $(SIGNOFF) run signoff/tsu_eco.toml -j $(JOBS) $(RECORD) --out build/signoff/tsu_eco || status=1; \
+	  $(ECO_MAKE) eco_scan || status=1; \
+	  exit $$status; \
+	else echo "the ECO stage failed, so the second stepping is not signed off"; exit 1; fi
 
 # Scan shift of the stitched database, and of a netlist with one chain cut
 SCAN_ODB := build/flow/results/3_5_scan.odb

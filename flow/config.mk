@@ -148,12 +148,14 @@ export CTS_CLUSTER_DIAMETER = 60
 export GRT_LAYER_ADJUST = 0.45 0.35 0.10 0.10
 export GRT_ITERATIONS   = 10
 
-# The global route overflows (route_overflow in signoff/pending), so repair
-# on its wires, antenna diodes and further router iterations cannot converge.
-# Until it routes without overflow, a pass to GDS skips the first two and
-# stops after the router's first iteration (counted from 0), which took 1 h
-# 30 min on 12 threads in r17. Set back to 1, 1, 64 and 1 for closure.
-export GRT_REPAIR  = 0
+# Repairs on the global route's parasitics, from design, setup and hold.
+# Hold repair finds the few misses that the detours of the overflowing route
+# add. repair_design in incremental routing had not ended its first pass
+# after 25 minutes on r22's route, and setup repair cannot converge while
+# the route overflows (route_overflow in signoff/pending), so both are left
+# out. Antenna diodes and further detailed-route iterations wait for a route
+# without overflow: the first iteration took 33 min on 14 threads in r22.
+export GRT_REPAIR  = hold
 export GRT_ANTENNA = 0
 
 # ----------------------------------------------------------------------------

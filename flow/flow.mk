@@ -109,8 +109,8 @@ $(eval $(call stage,3_4_dpl,$(RESULTS)/3_3_timing.odb,detail_place,,$(FLOW_DIR)/
 $(eval $(call stage,3_1_grt,$(RESULTS)/3_1_gpl.odb,global_route,$(OPENROAD_GUI),$(FLOW_DIR)/scripts/fanout_tree.tcl))
 $(eval $(call stage,4_grt,$(RESULTS)/3_4_dpl.odb,global_route,$(OPENROAD_GUI),$(FLOW_DIR)/scripts/fanout_tree.tcl))
 $(eval $(call stage,3_5_scan,$(RESULTS)/3_4_dpl.odb,scan_stitch))
-$(eval $(call stage,4_1_cts,$(RESULTS)/3_5_scan.odb,cts,,$(FLOW_DIR)/scripts/dont_use.tcl))
-$(eval $(call stage,4_2_shift,$(RESULTS)/4_1_cts.odb,shift_hold,,$(FLOW_DIR)/scripts/dont_use.tcl))
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_5_scan.odb,cts,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
+$(eval $(call stage,4_2_shift,$(RESULTS)/4_1_cts.odb,shift_hold,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
 $(eval $(call stage,5_1_grt,$(RESULTS)/4_2_shift.odb,route_global,,$(FLOW_DIR)/scripts/dont_use.tcl))
 # Detailed routing may take more threads than the other stages; its result
 # does not depend on their number.

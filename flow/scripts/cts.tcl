@@ -155,6 +155,25 @@ foreach fraction {0.0 0.5} {
     -location [list $x $y]
 }
 
+# ============================================================================
+# Gated branches
+# ============================================================================
+# The tree builder balances the gated branches coarsely against the register
+# tree. In r22 the readout's gated registers were clocked 1.2 ns ahead of
+# the ungated ones and channel 7's 1.0 ns ahead, which broke the port skew
+# of core_clk. Buffers ahead of each clock gate move its branch to the
+# register tree's mean arrival, and give the gate's enable that much more
+# time.
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set core_mux [get_pins {u_clkctl.g_domain\[0\].u_clk_mux.u_mux/A0}]
+set target [mean_arrival [clock_sinks $core_mux {__(clk)?(dly)?buf|__clkinv}]]
+foreach gate [get_cells *u_icg] {
+  delay_branch [get_pins -of_objects $gate -filter "lib_pin_name==CLK"] $target sky130_fd_sc_hd__clkbuf_2
+}
+
 legalize
 
 # ============================================================================

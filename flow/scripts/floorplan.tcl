@@ -94,6 +94,17 @@ initialize_floorplan \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+# Synthesis leaves one tie cell for each constant, which strung the SRAMs'
+# constant pins across the whole die on two nets (32 ns of slew at ss in
+# run r22). Every load gets a tie cell of its own.
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation 2 $tie_library/sky130_fd_sc_hd__conb_1/$port
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 set free_area [expr {$core_width * $core_height - $macro_halo_area}]

@@ -21,17 +21,26 @@ report_stage ${stage}_before_repair
 # ============================================================================
 # Repair on routed wires
 # ============================================================================
-if {$::env(GRT_REPAIR)} {
+# GRT_REPAIR lists the repairs to run: design (slew, capacitance), setup and
+# hold.
+set repairs $::env(GRT_REPAIR)
+if {[llength $repairs] > 0} {
   global_route -start_incremental
 
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(REPAIR_TNS_PERCENT) \
-    -max_passes $::env(REPAIR_TIMING_PASSES)
-  repair_timing -hold \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_buffer_percent 20
+  if {"design" in $repairs} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {"setup" in $repairs} {
+    repair_timing -setup \
+      -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -repair_tns $::env(REPAIR_TNS_PERCENT) \
+      -max_passes $::env(REPAIR_TIMING_PASSES)
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold \
+      -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent 20
+  }
 
   legalize
   global_route -end_incremental \

@@ -14,6 +14,22 @@ source $::env(FLOW_DIR)/scripts/report.tcl
 source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
 estimate_parasitics -placement
+
+# ============================================================================
+# Test clock balance
+# ============================================================================
+# Under scan_clk the network and fabric trees landed 3.9 ns ahead of the
+# core registers' mean in r22, three times the port skew allowed in shift.
+# Delay cells on the test clock inputs of their muxes move them to the core
+# registers' mean. The functional clocks do not pass through them.
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+set target [mean_arrival [clock_sinks [get_pins {u_clkctl.g_domain\[0\].u_clk_mux.u_mux/A1}]]]
+foreach domain {1 2} {
+  delay_branch [get_pins "u_clkctl.g_domain\\\[$domain\\\].u_clk_mux.u_mux/A1"] $target \
+    sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+legalize
+
 report_stage 4_2_shift_before_repair
 
 repair_timing -hold \

@@ -275,6 +275,19 @@ r18's tree it inserted 613 buffers and took the shift hold slack from
 lies on the readout gate's enable, which the early gate clock already
 makes critical (`clock_gate_skew` in `signoff/pending`).
 
+The tree builder balances the gated branches coarsely. On r22's tree the
+readout's gated registers were clocked 1.2 ns ahead of the ungated ones at
+the slow corner, and channel 7's 1.0 ns ahead, which broke the port skew
+of `core_clk`. `cts.tcl` therefore puts clkbuf_2 cells ahead of each clock
+gate until its registers' mean arrival is within 0.15 ns of the register
+tree's (`clock_balance.tcl`). The gate is then clocked later, which also
+gives its enable more time. In the same way `shift_hold.tcl` puts
+clkdlybuf4s50_1 cells on the `scan_clk` inputs of the network and fabric
+clock muxes, whose trees landed 3.9 ns ahead of the core registers' mean in
+`shift`. The functional clocks do not pass through those cells. Tried on
+r22's tree, the readout gate took 7 buffers and channel 7's gate 4, and
+the two muxes 5 and 4 delay cells.
+
 ## 8 Repair and global route
 
 `repair_design` runs with 20% slew and capacitance margins. An SRAM output
@@ -303,11 +316,14 @@ The router's overflow repair is capped at `GRT_ITERATIONS` (10). Each
 iteration takes one to two minutes at this size, and every overflow figure
 in this file was taken with the same cap.
 
-After the clock tree, `route_global.tcl` repairs on the routed wires when
-`GRT_REPAIR` is 1 and inserts antenna diodes when `GRT_ANTENNA` is 1. Both
-are 0 at present, and `DROUTE_END_ITER` is 0, because the global route
-overflows and neither repair nor further router iterations converge on it.
-In r07 the reroute after 6,955 diodes did not end in 100 minutes.
+After the clock tree, `route_global.tcl` runs the repairs that
+`GRT_REPAIR` lists (design, setup, hold) on the routed wires, and inserts
+antenna diodes when `GRT_ANTENNA` is 1. Only hold repair runs at present.
+Setup repair and further router iterations do not converge while the
+global route overflows, and `repair_design` in incremental routing had not
+finished its first pass after 25 minutes on r22's route. In r07 the
+reroute after 6,955 diodes did not end in 100 minutes, so `GRT_ANTENNA`
+and `DROUTE_END_ITER` are 0.
 
 `DROUTE_END_ITER` is the last detailed-route iteration, counted from 0. In
 r17 the first iteration took 1 hour 30 minutes on 12 threads and left

@@ -24,8 +24,11 @@ report_stage ${stage}_before_repair
 # GRT_REPAIR lists the repairs to run: design (slew, capacitance), setup and
 # hold.
 set repairs $::env(GRT_REPAIR)
+# The incremental route does not keep the first route's settings. Without
+# -allow_congestion it stops with GRT-0232 on a route that overflows, and
+# without a count it runs 50 congestion iterations.
 if {[llength $repairs] > 0} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
 
   if {"design" in $repairs} {
     repair_design -slew_margin 10 -cap_margin 10
@@ -78,7 +81,8 @@ if {[llength $repairs] > 0} {
   }
 
   legalize
-  global_route -end_incremental \
+  global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORTS)/${stage}_congestion_repaired.rpt
 }
 

@@ -321,7 +321,10 @@ After the clock tree, `route_global.tcl` runs the repairs that
 antenna diodes when `GRT_ANTENNA` is 1. Only hold repair runs at present.
 Setup repair and further router iterations do not converge while the
 global route overflows, and `repair_design` in incremental routing had not
-finished its first pass after 25 minutes on r22's route. In r07 the
+finished its first pass after 25 minutes on r22's route. `repair_timing
+-hold` had not either after 20 minutes, so each endpoint that misses the
+hold margin gets one dlygate4sd1_1 ahead of it, where its setup slack is
+at least 2 ns. On r22's route 168 endpoints missed, by -0.124 ns at worst. In r07 the
 reroute after 6,955 diodes did not end in 100 minutes, so `GRT_ANTENNA`
 and `DROUTE_END_ITER` are 0.
 

@@ -36,6 +36,7 @@ r19    085fe2f  global route        +0.068    0.000       +0.060  42,637     -- 
 r20    5138016  tree, shift hold    -1.799    -51.8       +0.050  163,265    --       1,261,151
 r21    0083b3a  ECO, placed base    --        --          --      --         --       --
 r22    874a7de  GDS, sign-off       -5.397    -925.9      -0.188  205,550    839,191  1,261,151
+r23    94da1c9  GDS, sign-off       -4.965    -1,400.5    -0.022  197,209    874,863  1,259,793
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -115,3 +116,11 @@ whole sign-off with the flow of 874a7de, after showing that this flow
 repeats r20's pin placement and global placement (record r22). Its row
 is read like r18's. Its sign-off ended in SIGNOFF OPEN with 22 checks
 passing and wrote the second version of ``runs/signoff.csv``.
+
+r23 ran ``make signoff RECORD=--record`` in a clean clone, from synthesis
+through the sign-off of both revisions (record r23). It started at
+f664379 and went on from the global route at 94da1c9, after two fixes to
+that stage. Its row is read like r18's, and its area is sign-off's cell
+area. Its sign-off ended in SIGNOFF OPEN with 21 checks passing and wrote
+the third version of ``runs/signoff.csv``, the first with rows for the
+second stepping.

@@ -13,11 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r22 (north up, flow of 874a7de, RTL of bd8dd88): eight ring memories in two
+r23 (north up, flow of 94da1c9, RTL of bd8dd88, `make signoff` from a clean
+clone): eight ring memories in two
 columns, the two header memories in the central band, the front ends along
 the west edge. Its route is not clean.
 
-![Layout of run r22](runs/r22_layout.png)
+![Layout of run r23](runs/r23_layout.png)
 
 ## Targets and results
 
@@ -28,9 +29,9 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.079 ns, TNS -0.117 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | bd8dd88, r18 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -6.206 ns at ss in func (sign-off, extracted), 1,217 of 43,886 endpoints, 1,544 ns in all, on a route with 839,191 violations and no repair on the routed wires | 874a7de, r22 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -5.484 ns at ss in func (sign-off, extracted), 1,750 of 43,886 endpoints, 2,147 ns in all, worst on the AHB address into the read data through two shift hold cells; on a route with 874,863 violations (record r23). r22: -6.206 ns | 94da1c9, r23 |
 | Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.220 ns at ss after routing (AHB address into the read data, the flow's report on the extracted layout); net_clk met at placement | 874a7de, r22; 9d65b3c, r11 |
-| Hold | 50 ps at ss and ff | func: -0.140 ns at ss and -0.089 ns at ff (4 and 9 scan paths into u_coinc); shift: -0.140 ns at ss on 7 endpoints, the same paths. The shift hold stage removed r18's shift misses (-3.728 ns) and its output hold miss on ahb_hrdata | 874a7de, r22 |
+| Hold | 50 ps at ss and ff | met at ss in both modes; -0.013 ns at ff in func (4 scan paths) and -0.015 ns at ff in shift (7 input paths), after one delay cell on each hold miss of the global route. r22: -0.140 ns at ss | 94da1c9, r23 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
 | Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis; the plan is corrected to 98,000 from this netlist (specification, section 3.4) | bd8dd88, r18 |
@@ -39,7 +40,7 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 | Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 264.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 874a7de, r22 with the feed points of 270aff7 |
 | Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.338 ns from the pair results and -1.897 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); +0.378 and -0.207 ns after the tree with placement parasitics | 874a7de, r22; 5138016, r20 |
 | Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 146 cells (7 flops) on r22's routed base; equiv, rtl, frozen, bench (with six rotation cases) and scan shift pass; the select loop misses by 2.68 to 3.55 ns on its route (-1.34 to -1.90 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base (record r22) | 874a7de with the ECO stage of 003cba0, r22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all of them after a route that overflowed (record r22). r18 ended in SIGNOFF FAIL with 20 checks passing | 874a7de, r22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 197,209 (record r23). `scan_clk` port skew fell from 3.907 to 1.281 ns and the SRAM tie slew of 32 ns is gone; the fabric read path fell to -5.484 ns | 94da1c9, r23 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass, with two mutants surviving (29 of 30 and 19 of 20 caught on the RTL of bd8dd88;
@@ -56,6 +57,10 @@ synthesized netlist. The open items, each with its figure, are listed in
 ## Release
 
 Release 1.0 has not been made, because neither revision is signed off.
+Run r23 is a whole `make signoff` from a clean clone (94da1c9): the base
+ended in SIGNOFF OPEN with 21 checks passing and the second stepping in
+SIGNOFF FAIL with 22, on the base's seven classes and on a pending row
+that is now removed. The release runs below are those of r22.
 `signoff run signoff/tsu.toml --release` on the base of run r22 ended in
 SIGNOFF FAIL: 23 checks pass, and routing, antenna, drc, lvs, slack, clocks
 and electrical fail, all of them after a route that overflows. The same run

@@ -31,7 +31,9 @@ proc mean_arrival {pins} {
 }
 
 # Delay cells ahead of one clock pin until the mean arrival at the
-# registers below it comes within the tolerance of the target. A branch
+# registers below it comes within the tolerance of the target. A cell is
+# added only while the last cell's step keeps the branch at most the
+# tolerance past the target, so a coarse cell does not overshoot. A branch
 # that is already late is left as it is.
 proc delay_branch {pin target cell {tolerance 0.15}} {
   set name [get_full_name $pin]
@@ -42,7 +44,8 @@ proc delay_branch {pin target cell {tolerance 0.15}} {
   set before [mean_arrival $sinks]
   set mean $before
   set count 0
-  while {$mean < $target - $tolerance && $count < 16} {
+  set step 0.0
+  while {$mean < $target - $tolerance && $mean + $step <= $target + $tolerance && $count < 16} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [$inst getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -53,7 +56,9 @@ proc delay_branch {pin target cell {tolerance 0.15}} {
       -buffer_name clock_balance -net_name clock_balance \
       -location [list $x $y]
     estimate_parasitics -placement
+    set last $mean
     set mean [mean_arrival $sinks]
+    set step [expr {$mean - $last}]
     incr count
   }
   puts [format "%-44s %5d registers %7.3f -> %7.3f ns (target %.3f), %d buffers" \

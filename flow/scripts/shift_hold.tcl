@@ -20,13 +20,24 @@ estimate_parasitics -placement
 # ============================================================================
 # Under scan_clk the network and fabric trees landed 3.9 ns ahead of the
 # core registers' mean in r22, three times the port skew allowed in shift.
-# Delay cells on the test clock inputs of their muxes move them to the core
-# registers' mean. The functional clocks do not pass through them.
+# Delay cells on the test clock inputs of their muxes move them towards the
+# core registers' mean. The functional clocks do not pass through them.
+#
+# The target window lies 0.3 to 0.9 ns ahead of that mean, inside the
+# 1.2 ns that the port skew allows. In r23 the branches were moved to the
+# mean itself, and the AHB inputs, whose minimum input delay in shift counts
+# from the mean, then missed hold at their registers. This stage put two
+# dlygate4sd3_1 on the AHB address, and the functional read path lost
+# 2.6 ns at ss. With the lead, an input reaches those registers after their
+# clock edge. Paths from these domains into core registers need that much
+# more hold in shift, which the repair below gives them; in func those
+# paths cross clock domains.
+set scan_lead 0.6
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
-set target [mean_arrival [clock_sinks [get_pins {u_clkctl.g_domain\[0\].u_clk_mux.u_mux/A1}]]]
+set target [expr {[mean_arrival [clock_sinks [get_pins {u_clkctl.g_domain\[0\].u_clk_mux.u_mux/A1}]]] - $scan_lead}]
 foreach domain {1 2} {
   delay_branch [get_pins "u_clkctl.g_domain\\\[$domain\\\].u_clk_mux.u_mux/A1"] $target \
-    sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.3
 }
 legalize
 

@@ -169,13 +169,16 @@ handoff: $(HANDOFF)/tsu_slow.lib $(HANDOFF)/tsu_fast.lib $(RESULTS)/6_final.gds
 picture: $(RESULTS)/6_final.odb
 	STAGE_IN=$< PICTURE=$(REPORTS)/6_final_layout.png $(OPENROAD_GUI) $(FLOW_DIR)/scripts/layout_picture.tcl
 
-# Signal nets and vertical tracks across each macro row
+# Signal nets and vertical tracks across each macro row, and the nets
+# across each macro row by the units of their driver and loads
 CUTS_DB ?= $(RESULTS)/4_1_cts.odb
 
 cuts: $(CUTS_DB)
 	mkdir -p $(REPORTS) $(LOGS)
 	STAGE_IN=$(CUTS_DB) CUTS_OUT=$(REPORTS)/cuts.txt \
 	  openroad -no_init -exit $(FLOW_DIR)/scripts/cut_count.tcl 2>&1 | tee $(LOGS)/cuts.log
+	STAGE_IN=$(CUTS_DB) CUTS_OUT=$(REPORTS)/cut_units.txt \
+	  openroad -no_init -exit $(FLOW_DIR)/scripts/cut_units.tcl 2>&1 | tee $(LOGS)/cut_units.log
 
 # ============================================================================
 # Checks

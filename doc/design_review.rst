@@ -87,10 +87,14 @@ C10   TB_CTRL.K crosses into the network      medium    Open. K is to cross thro
 F1    The crossing count explains under a     high      The overflow is located by layer and    run r20 (usage by area
       quarter of the overflow, so a bar on              area from the router's own gcell        and layer of r18's
       crossings alone would pass a floorplan            grid, and every floorplan is judged     placement and of each
-      whose route still overflows.                      first by that table (below 90%, no      trial arrangement)
+      whose route still overflows.                      first by that table (below 90%, no      trial arrangement);
                                                         overflow) and then by the crossings.
                                                         Open, because no arrangement at 48%
-                                                        meets it (``route_overflow``).
+                                                        meets it (``route_overflow``). The
+                                                        nets across the rows are also           run r24 (nets across each
+                                                        counted by unit: 69 to 79% of those     macro row by unit)
+                                                        across the middle rows are internal
+                                                        to one band unit.
 F2    A third of the cells had no region,     high      Every cell of the flow's scan netlist   run r20 (unit table and
       because the regions were sized from               is given a unit by its name or its      region densities)
       separate syntheses of each unit.                  neighbours, the regions are sized

@@ -318,9 +318,9 @@ by taking the views from one folder or the other, and nothing else in the
 top changes. The second stepping is an ECO of at most 300 cells on the
 base's routed database.
 
-The second stepping was applied to the routed base of run r22 with 146
+The second stepping was applied to the routed base of run r24 with 146
 new cells, and it is equivalent to its patched RTL. Both revisions' views
-are written from layouts that are not signed off (run r22), so neither is
+are written from layouts that are not signed off (run r24), so neither is
 yet fit for integration. In particular the merge unit's select path misses
-the period in both, by 1.90 ns in the base and 3.55 ns in the second
+the period in both, by 1.96 ns in the base and 3.65 ns in the second
 stepping.

@@ -384,6 +384,22 @@ the overflow moves between the vertical layers (columns) and the
 horizontal ones (rows), and the regions raise it by packing the units
 denser (run r20). Regions are therefore off by default.
 
+Most of the nets across the middle ring rows are internal to one of the
+band's units. On the legal placement of run r24, 79% of the nets across
+the south inner row and across the header row, and 69% across the north
+inner row, have their driver and every load in one unit of merge,
+coincidence, registers, timebase and readout (``make -f flow/flow.mk
+cuts``); the merge alone has 770 of the 1,429 nets across the south inner
+row. The band's units hold 77% of the cell area (section 3.4). At the
+placement density they need the band and the west strip from the south
+inner row to the north one (run r20), so the placer spreads each of them
+over the west strip and across the rows. The merge queues, whose
+slots hold each event with its 120 bits of time, are 5,376 of the 17,492
+flops and 208,545 um2, a third of the flop area (run r24). Signals on
+met5 would have relieved the route a little: a global route of the same
+placement with met5 overflowed by 145,510 against 162,825 on met1 to met4
+(run r24). Signals stay on met1 to met4, as this section requires.
+
 9 Second stepping
 =================
 
@@ -423,10 +439,12 @@ failing test, and its commit gives that reason.
 
 The testbench's known gaps are listed below.
 
-* Two of the 50 drawn mutants survive on the RTL of commit bd8dd88. From
-  the states that a simulation starts in, neither can change a port or a
-  register that the bus reads, by the arguments below. They were reasoned
-  from the RTL and not proved by a tool.
+* Two of the 50 drawn mutants survived on the RTL of commit bd8dd88 up to
+  run r23. In run r24 only the second of them survived (30 of 30 and 19
+  of 20 caught, one set aside by the sign-off's own rule). From the states
+  that a simulation starts in, neither can change a port or a register
+  that the bus reads, by the arguments below. They were reasoned from the
+  RTL and not proved by a tool.
 
   - Bit 2 of the readout's state stuck at 1 in the decode of RL makes the
     state HA judge a ring word as well. HA always goes on to HB. A word

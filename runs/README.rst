@@ -37,6 +37,7 @@ r20    5138016  tree, shift hold    -1.799    -51.8       +0.050  163,265    -- 
 r21    0083b3a  ECO, placed base    --        --          --      --         --       --
 r22    874a7de  GDS, sign-off       -5.397    -925.9      -0.188  205,550    839,191  1,261,151
 r23    94da1c9  GDS, sign-off       -4.965    -1,400.5    -0.022  197,209    874,863  1,259,793
+r24    a398ad9  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843  1,259,530
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -124,3 +125,12 @@ that stage. Its row is read like r18's, and its area is sign-off's cell
 area. Its sign-off ended in SIGNOFF OPEN with 21 checks passing and wrote
 the third version of ``runs/signoff.csv``, the first with rows for the
 second stepping.
+
+r24 ran ``make signoff RECORD=--record`` in a clean clone of 66d5a97,
+brought to a398ad9 before the tree stage (record r24). Its row is read
+like r23's. Its base sign-off was stopped by the machine's memory limit
+while three sign-off runs shared the machine, and was run again alone on
+the same build, where it ended in SIGNOFF OPEN with 21 checks passing
+and wrote the fourth version of ``runs/signoff.csv``. The same record holds a global route of
+r24's placement with signals on met5 and the nets across each macro row
+by unit.

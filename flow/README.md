@@ -18,7 +18,7 @@ The flow is run from the repository root with GNU make.
     make -f flow/flow.mk ci          # synthesis through global placement, then the gate
     make -f flow/flow.mk check       # scripts/check_floorplan.tcl on the placed design
     make -f flow/flow.mk paths       # worst setup paths in the func mode, by unit and cause
-    make -f flow/flow.mk cuts        # signal nets and vertical tracks across each macro row
+    make -f flow/flow.mk cuts        # signal nets and vertical tracks across each macro row, and those nets by unit
 
 A stage is rerun when the hash of its inputs changes (input database or
 netlist, its script, the settings file, `load.tcl`, `report.tcl` and the SDC
@@ -55,6 +55,7 @@ The stages are listed below with their scripts and databases.
 | Global route of the placement, pictures | `global_route.tcl` | `4_grt.odb` |
 | Picture of the routed block (`make -f flow/flow.mk picture`) | `layout_picture.tcl` | `reports/6_final_layout.png` |
 | Nets and vertical tracks across each macro row (`make -f flow/flow.mk cuts`, `CUTS_DB` defaults to `4_1_cts.odb`) | `cut_count.tcl` | `reports/cuts.txt` |
+| The nets across each macro row by the units of their driver and loads (the same target) | `cut_units.tcl` | `reports/cut_units.txt` |
 
 Synthesis uses ABC's delay script (`ABC_AREA` = 1) on Yosys's own adders,
 without Yosys's first ABC pass (`-noabc`). Run r05 compares it with the
@@ -286,7 +287,13 @@ clkdlybuf4s50_1 cells on the `scan_clk` inputs of the network and fabric
 clock muxes, whose trees landed 3.9 ns ahead of the core registers' mean in
 `shift`. The functional clocks do not pass through those cells. Tried on
 r22's tree, the readout gate took 7 buffers and channel 7's gate 4, and
-the two muxes 5 and 4 delay cells.
+the two muxes 5 and 4 delay cells. A cell is added only while the last
+cell's step keeps the branch within the tolerance past its target. The two
+test clock branches stop 0.3 to 0.9 ns ahead of the core mean, inside the
+1.2 ns of port skew that `shift` allows: moved to the mean itself (r23),
+they made the AHB inputs miss hold in `shift`, and the hold cells that
+followed cost the functional read path 2.6 ns. On r24's tree they took 4
+and 3 cells and landed 0.58 and 0.83 ns ahead of the mean.
 
 ## 8 Repair and global route
 

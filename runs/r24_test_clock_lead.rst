@@ -5,8 +5,8 @@ r24 Test clock lead, met5 trial and nets across rows
 1 Run
 =====
 
-r24 is ``make signoff RECORD=--record`` in a clean clone with an empty
-home folder, from synthesis through the GDS, the sign-off of both
+r24 is ``make signoff RECORD=--record`` in a clean clone, from
+synthesis through the GDS, the sign-off of both
 revisions and the project's own simulations. It started at 66d5a97 and
 was brought to a398ad9 before the tree stage began. That commit changes
 only ``shift_hold.tcl`` and ``clock_balance.tcl``, so every stage before
@@ -75,7 +75,7 @@ Layers    met1    met2    met3    met4    met5    Overflow
 
 met5 took 37,469 of demand and cut the overflow by 11%, far from a clean
 route. The specification keeps signals on met1 to met4 (section 8), as
-the locked limit ``top_layer`` does, so the flow stays on met4.
+the limit ``top_layer`` does, so the flow stays on met4.
 
 4 Nets across the macro rows by unit
 ====================================

@@ -49,7 +49,7 @@ adders to muxes 400 to 600 um apart in the west strip. The front-end logic
 is spread along the strip, which is packed to 60-75% over its whole height.
 
 4 Synthesis scripts and timing
-=============================
+==============================
 
 The default-ABC netlist was repaired (repair_design) on its placement. Its
 worst setup slack at the slow corner was -19.581 ns, against -7.782 ns for

@@ -76,16 +76,16 @@ its 1,474 um width, so only the coincidence unit and the readout fit there.
 The merge queues, the register file and the timebase lie in the west
 strip, and the front ends stretch from the sample pins to their rings.
 
-=====================  =======  =============================  ==============================
-Unit                   Flops    x, 5% to 95% (um)              y, 5% to 95% (um)
-=====================  =======  =============================  ==============================
-front end 0            331      69 to 1,840                    1,665 to 2,687
-front end 7            331      11 to 1,846                    112 to 1,673
-merge queues 0 to 7    679 each 11 to 1,667                    337 to 1,689
-register file          1,206    11 to 337                      1,852 to 2,530
-timebase               1,444    32 to 742                      1,191 to 2,636
-coincidence            3,113    1,377 to 1,836                 1,053 to 1,738
-=====================  =======  =============================  ==============================
+=====================  ========  =============================  ==============================
+Unit                   Flops     x, 5% to 95% (um)              y, 5% to 95% (um)
+=====================  ========  =============================  ==============================
+front end 0            331       69 to 1,840                    1,665 to 2,687
+front end 7            331       11 to 1,846                    112 to 1,673
+merge queues 0 to 7    679 each  11 to 1,667                    337 to 1,689
+register file          1,206     11 to 337                      1,852 to 2,530
+timebase               1,444     32 to 742                      1,191 to 2,636
+coincidence            3,113     1,377 to 1,836                 1,053 to 1,738
+=====================  ========  =============================  ==============================
 
 The pictures show the congestion of the early route at 48% and at 40%
 (north up, red for full gcells).

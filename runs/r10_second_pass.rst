@@ -1,6 +1,6 @@
-===========================================
+============================================
 r10 Second pass, stopped in detailed routing
-===========================================
+============================================
 
 1 Run
 =====

@@ -94,7 +94,12 @@ F1    The crossing count explains under a     high      The overflow is located 
                                                         nets across the rows are also           run r24 (nets across each
                                                         counted by unit: 69 to 79% of those     macro row by unit)
                                                         across the middle rows are internal
-                                                        to one band unit.
+                                                        to one band unit. A 32% outline         run r25 (32% outline and
+                                                        (6.34 mm2) still overflows by 6,151,    time in the queues)
+                                                        and time shared among the queues
+                                                        would save only 2.5% of the cells, so
+                                                        the route needs a change to the
+                                                        specification (section 8).
 F2    A third of the cells had no region,     high      Every cell of the flow's scan netlist   run r20 (unit table and
       because the regions were sized from               is given a unit by its name or its      region densities)
       separate syntheses of each unit.                  neighbours, the regions are sized

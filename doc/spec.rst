@@ -400,6 +400,21 @@ met5 would have relieved the route a little: a global route of the same
 placement with met5 overflowed by 145,510 against 162,825 on met1 to met4
 (run r24). Signals stay on met1 to met4, as this section requires.
 
+A larger outline alone does not clear the route either. At 32% (a die of
+6,340,858 um2, 20% over the goal) the global route of the global
+placement still overflowed by 6,151, two thirds of it across the header
+macros in the middle of the band (run r25). Nor can the time that the
+merge queues hold be shared among the channels to cut their area: each
+queue takes at most one event a cycle and an event waits up to 32 cycles
+(section 3.3), so the 32 slots can hold events of 32 different cycles,
+and a store shared by cycle needs the same 3,840 bits. Only the
+transport registers, whose eight time bundles come from two cycles
+(section 3.1), can be shared exactly, about 1,300 flops or 2.5% of the
+cell area, and at 48% the outline shrinks with the area. A clean route
+on met1 to met4 thus needs a change to this specification: a larger die
+with the header macros out of the band's middle, signals on met5, or a
+smaller queued event record or queue depth (run r25).
+
 9 Second stepping
 =================
 

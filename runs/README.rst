@@ -38,6 +38,7 @@ r21    0083b3a  ECO, placed base    --        --          --      --         -- 
 r22    874a7de  GDS, sign-off       -5.397    -925.9      -0.188  205,550    839,191  1,261,151
 r23    94da1c9  GDS, sign-off       -4.965    -1,400.5    -0.022  197,209    874,863  1,259,793
 r24    a398ad9  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843  1,259,530
+r25    8ebbe24  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843  1,259,530
 =====  =======  ==================  ========  ==========  ======  =========  =======  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -134,3 +135,10 @@ the same build, where it ended in SIGNOFF OPEN with 21 checks passing
 and wrote the fourth version of ``runs/signoff.csv``. The same record holds a global route of
 r24's placement with signals on met5 and the nets across each macro row
 by unit.
+
+r25 ran ``make signoff RECORD=--record ROUTE_CORES=14`` in a clean clone
+of 8ebbe24, whose flow and RTL are those of r24, on a machine whose build
+folders started empty (record r25). It is the release run of release
+1.0. Its row is read like r23's and repeats r24's to the figure, and its
+base sign-off wrote ``runs/signoff.csv`` unchanged. The same record holds
+a trial outline at 32% and the bound on sharing the queued time.

@@ -13,12 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r24 (north up, flow of a398ad9, RTL of bd8dd88, `make signoff` from a clean
-clone): eight ring memories in two
-columns, the two header memories in the central band, the front ends along
-the west edge. Its route is not clean.
+r25 (north up, `make signoff` from a clean clone of 8ebbe24, with the
+flow of a398ad9 and the RTL of bd8dd88): eight ring memories in two
+columns, the two header memories in the central band, the front ends
+along the west edge. Its route is not clean.
 
-![Layout of run r24](runs/r24_layout.png)
+![Layout of run r25](runs/r25_layout.png)
 
 ## Targets and results
 
@@ -28,48 +28,73 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.079 ns, TNS -0.117 ns after routability- and timing-driven placement, 60 passes of setup repair and legalization | bd8dd88, r18 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.786 ns at ss in func (sign-off, extracted), 1,751 of 43,886 endpoints, 1,975 ns in all, worst from the timebase's delay line into the merge's transport register; on a route with 874,843 violations (record r24). r23: -5.484 ns | a398ad9, r24 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.467 ns at ss after routing (AHB address into the read data, sign-off, extracted; r23: -5.484 ns through two shift hold cells, which are gone); net_clk met with +4.630 ns | a398ad9, r24 |
-| Hold | 50 ps at ss and ff | met at ss in func; -0.064 ns at ff in func and shift (33 scan paths into the coincidence unit's accept slots), -0.016 ns at ss and -0.064 ns at tt in shift on the input smp_data[65], after one delay cell on each hold miss of the global route. r23: -0.013 and -0.015 ns at ff | a398ad9, r24 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.569 ns, TNS -1.392 ns and hold +0.060 ns at the legal placement in the flow constraints, after routability- and timing-driven placement, setup repair and legalization (r23 and r24 the same; r18 gave -0.079 ns with the flow of bd8dd88) | 8ebbe24, r25 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.786 ns at ss in func (sign-off, extracted), 1,751 of 43,886 endpoints, 1,975 ns in all, worst from the timebase's delay line into the merge's transport register; on a route with 874,843 violations (record r25, the same as r24). r23: -5.484 ns | 8ebbe24, r25 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.467 ns at ss after routing (AHB address into the read data, sign-off, extracted; r23: -5.484 ns through two shift hold cells, which are gone since r24); net_clk met with +4.630 ns | 8ebbe24, r25 |
+| Hold | 50 ps at ss and ff | met at ss in func; -0.064 ns at ff in func and shift (33 scan paths into the coincidence unit's accept slots), -0.016 ns at ss and -0.064 ns at tt in shift on the input smp_data[65], after one delay cell on each hold miss of the global route. r23: -0.013 and -0.015 ns at ff | 8ebbe24, r25 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis; the plan is corrected to 98,000 from this netlist (specification, section 3.4) | bd8dd88, r18 |
-| Starting utilization | 48% | 47.9% at the floorplan (r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | bd8dd88, r18; e46e401, r17 |
-| Routing | no overflow, met1 to met4 | overflow 197,058 after the tree (r23: 197,209), 874,843 violations after one detailed-route iteration and, at sign-off, 122,210 shorts and 184,232 DRC markers (record r24). 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 | a398ad9, r24; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 268.1 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | a398ad9, r24 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.657 ns from the pair results and -1.959 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); +0.378 and -0.207 ns after the tree with placement parasitics | a398ad9, r24; 5138016, r20 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 146 cells (7 flops) on r24's routed base; equiv, rtl, frozen, bench (with six rotation cases) and scan shift pass; the select loop misses by 2.747 to 3.647 ns on its route (-1.657 to -1.959 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base, SIGNOFF OPEN with 22 checks passing (record r24) | a398ad9, r24 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 197,058 (record r24). The lead of the test clock branches took the fabric read path from -5.484 to -1.467 ns and met the port skew of `scan_clk`, the output setup into `scan_out[0]` and the shift recovery | a398ad9, r24 |
+| Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis (r18 and r25 alike); the plan is corrected to 98,000 from this netlist (specification, section 3.4) | 8ebbe24, r25 |
+| Starting utilization | 48% | 47.9% at the floorplan (r25, as r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | 8ebbe24, r25; e46e401, r17 |
+| Routing | no overflow, met1 to met4 | overflow 197,058 after the tree (r23: 197,209), 874,843 violations after one detailed-route iteration and, at sign-off, 122,210 shorts and 184,232 DRC markers (record r25, the same as r24). 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 268.1 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 8ebbe24, r25 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.657 ns from the pair results and -1.959 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); +0.378 and -0.207 ns after the tree with placement parasitics | 8ebbe24, r25; 5138016, r20 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 146 cells (7 flops) on r25's routed base; equiv, rtl, frozen, bench (with six rotation cases) and scan shift pass; the select loop misses by 2.747 to 3.647 ns on its route (-1.657 to -1.959 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base, SIGNOFF OPEN with 22 checks passing (record r25, the same as r24) | 8ebbe24, r25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 197,058 (record r25, the same as r24). `signoff run --release`: SIGNOFF FAIL on the same seven classes (release 1.0, below) | 8ebbe24, r25 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
-`signoff` pass, with one mutant surviving in r24 (30 of 30 and 19 of 20 caught on the RTL of bd8dd88,
+`signoff` pass, with one mutant surviving in r24 and r25 (30 of 30 and 19 of 20 caught on the RTL of bd8dd88,
 where earlier runs left two; the specification, section 10, argues that
 neither can be seen at the ports from a simulated start). The bench also passes on the synthesized
 and final netlists of r17 from three random starts and from all ones. The
 scan chains are stitched by location, and `scripts/scan_shift.sh` flushed
-all eight chains (2,186 and 2,187 flops) of r24's final netlist and of its
+all eight chains (2,186 and 2,187 flops) of r25's final netlist and of its
 ECO netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh`
-found no control output unknown after reset on r24's final netlist, and
+found no control output unknown after reset on r25's final netlist, and
 runs in CI on the synthesized netlist. The open items, each with its figure, are listed in
 `signoff/pending`.
 
-## Release
+## Release 1.0
 
-Release 1.0 has not been made, because neither revision is signed off.
-Run r24 is a whole `make signoff` from a clean clone (66d5a97, brought to
-a398ad9 before the tree stage). The base ended in SIGNOFF OPEN with 21
-checks passing, in a sign-off run again alone on the same build after the
-machine's memory limit had stopped the first one, and the second stepping
-in SIGNOFF OPEN with 22. `signoff run signoff/tsu.toml --release` on the
-base of r24 ended in SIGNOFF FAIL: 21 checks pass, and routing, antenna,
-drc, lvs, slack, clocks and electrical fail, all of them after a route
-that overflows, as does record, because `runs/signoff.csv` still held
-r23's figures when it ran. The same run on the second stepping (`signoff/tsu_eco.toml`) ended in SIGNOFF FAIL with 23 checks passing, on the same seven classes. Each open class is listed in
-`signoff/pending` with its figure and cause. The hand-off views of both
-revisions were built from r24's layouts (`make handoff` and
-`make eco_handoff`, the two parts of `make`), but those layouts are not
-signed off.
+Release 1.0 delivers both revisions, the base and the second stepping,
+with their hand-off views. Neither is signed off: each stands in
+SIGNOFF OPEN, with every open class listed in `signoff/pending` with its
+figure and cause, and all of them follow from a global route that
+overflows on every outline that the specification allows (record r25).
+
+- Figures: run r25, a whole `make signoff RECORD=--record` from a clean
+  clone of 8ebbe24 on an empty build (flow of a398ad9, RTL of bd8dd88;
+  the commits after a398ad9 change only records and documents). It
+  repeats r24 to the figure: `runs/signoff.csv` came out unchanged.
+- Base: SIGNOFF OPEN with 21 checks passing. `signoff run
+  signoff/tsu.toml --release`, where nothing may stay open: SIGNOFF FAIL
+  with 22 checks passing, record among them (every figure equals
+  `runs/signoff.csv`), and routing, antenna, drc, lvs, slack, clocks and
+  electrical failing.
+- Second stepping: SIGNOFF OPEN with 22 checks passing, 146 cells
+  changed. `signoff run signoff/tsu_eco.toml --release`: SIGNOFF FAIL
+  with 23 checks passing, record among them, and the same seven classes
+  failing (188,819 DRC markers, as in r24). The ECO's own sign-off in
+  `make signoff` was ended by the kernel for lack of memory before its
+  drc check (record r25), so this release run gives its full check set.
+- Hand-off views of both (`make`): GDS, abstract LEF, Liberty at the slow
+  and fast corners, netlist, SPEF and the two mode SDCs, written from
+  r25's layouts; their origin and limits are in the integration guide
+  (`doc/integration.rst`).
+
+Since the first pass (r18, bd8dd88, SIGNOFF FAIL with 20 checks
+passing): the second stepping is delivered as a scripted ECO on the
+routed base with its own sign-off; `make` builds the hand-off views of
+both revisions; a shift-mode hold stage follows the tree, and hold
+misses on the global route get a delay cell each; the scan inputs are
+buffered at their pins and `scan_clk` is fed through clock buffers; the
+gated branches and the test clock muxes are balanced after the tree,
+with the test clock branches ahead of the core mean; the IR check is fed
+at the ends of the met5 straps; and the overflow is measured by area,
+layer, unit and macro row, with three ring arrangements tried. The worst
+setup went from -4.924 ns (flow report, r18) to -4.786 ns (sign-off,
+r25) and the overflow after the tree from 204,533 to 197,058. The cell
+count was corrected in the specification from 36,000 to 98,000.
 
 ## RTL freeze
 

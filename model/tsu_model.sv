@@ -297,8 +297,15 @@ module tsu_model #(
   logic [39:0] snap_sec;
   logic [27:0] snap_cyc;
   logic [14:0] snap_mask;
+  logic [1:0]  snap_gap;
+  logic        snap_take;
 
   assign snap_mask = 15'((32'd1 << net_k) - 32'd1);
+
+  // A snapshot is taken no sooner than four network cycles after the one
+  // before, so the core has copied it before it is replaced, whatever steps
+  // network time makes.
+  assign snap_take = nt_valid_q && (nt_cyc_q[14:0] & snap_mask) == 15'd0 && snap_gap == 2'd3;
 
   // The K copies reset to 4, the reset value of TB_CTRL.K, so that the
   // snapshot rate never exceeds the K >= 4 limit.
@@ -309,6 +316,7 @@ module tsu_model #(
       nt_valid_q  <= 1'b0;
       net_k_sync1 <= 4'd4;
       net_k       <= 4'd4;
+      snap_gap    <= 2'd3;
       snap_toggle <= 1'b0;
     end else begin
       nt_sec_q    <= nt_sec;
@@ -316,16 +324,20 @@ module tsu_model #(
       nt_valid_q  <= nt_valid;
       net_k_sync1 <= tb_k;
       net_k       <= net_k_sync1;
+      if (snap_take)
+        snap_gap <= 2'd0;
+      else if (snap_gap != 2'd3)
+        snap_gap <= snap_gap + 2'd1;
       if (!net_core_ok)
         snap_toggle <= 1'b0;
-      else if (nt_valid_q && (nt_cyc_q[14:0] & snap_mask) == 15'd0)
+      else if (snap_take)
         snap_toggle <= ~snap_toggle;
     end
   end
 
   // snapshot register has no reset
   always_ff @(posedge net_clk) begin
-    if (net_rst_int_n && nt_valid_q && (nt_cyc_q[14:0] & snap_mask) == 15'd0) begin
+    if (net_rst_int_n && snap_take) begin
       snap_sec <= nt_sec_q;
       snap_cyc <= nt_cyc_q;
     end
@@ -1284,7 +1296,8 @@ module tsu_model #(
               case (ahb_haddr)
                 12'h000: ahb_hrdata <= BLOCK_ID;
                 12'h004: ahb_hrdata <= {31'd0, fab_core_ok};
-                default: ahb_hrdata <= scratch;
+                default: ahb_hrdata <= (ahb_state == AHB_FABRIC && fab_write_pending) ? ahb_hwdata
+                                                                                        : scratch;
               endcase
             end
           end else if (take) begin
@@ -1337,6 +1350,10 @@ module tsu_model #(
           ahb_hresp     <= 1'b0;
         end
       endcase
+
+      // the request toggle is cleared as the snapshot toggle is
+      if (!fab_core_ok)
+        req_toggle <= 1'b0;
     end
   end
 

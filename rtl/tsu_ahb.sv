@@ -75,21 +75,19 @@ module tsu_ahb (
                      || !(fab_hit || core_hit)
                      || (core_hit && !core_ok);
 
+  // A read of SCRATCH in the data phase of a write to it returns the data
+  // being written, as AHB-Lite orders the two transfers.
   always_comb begin
     case (word[1:0])
       2'd0:    fab_rdata = ID_VALUE;
       2'd1:    fab_rdata = {31'd0, core_ok};
-      default: fab_rdata = scratch;
+      default: fab_rdata = (state == S_FAB_WRITE && scratch_write) ? ahb_hwdata : scratch;
     endcase
   end
 
   // --------------------------------------------------------------------------
   // Transfer control
   // --------------------------------------------------------------------------
-  logic core_lost;
-
-  assign core_lost = (state == S_CORE_START || state == S_CORE_WAIT) && !core_ok;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_IDLE;
@@ -164,10 +162,12 @@ module tsu_ahb (
   // Request to the core domain
   // --------------------------------------------------------------------------
   // The core domain reads these registers, so they are never cleared
-  // asynchronously. The toggle clears on clock edges during reset, and the
-  // held address and data have no reset.
+  // asynchronously. The toggle is held at 0 on clock edges while this domain
+  // is in reset or sees the core domain in reset, as the core's acknowledge
+  // toggle is, so no request is executed again after a reset of either
+  // side. The held address and data have no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || core_lost)
+    if (!rst_n || !core_ok)
       req_tgl <= 1'b0;
     else if (state == S_CORE_START)
       req_tgl <= !req_tgl;

@@ -61,7 +61,24 @@ module tsu_netcap (
   end
 
   assign k_mask = 16'((17'd1 << k_net) - 17'd1);
-  assign take   = time_valid && ((time_cyc[15:0] & k_mask) == 16'd0);
+
+  // No snapshot is taken within three cycles of the one before, so each
+  // snapshot is held for at least four cycles, longer than the core domain
+  // takes to copy it, whatever steps network time makes and whatever K
+  // reads while a change of K passes its synchronizers. The count starts
+  // full, so the first snapshot after reset is not delayed.
+  logic [1:0] gap;
+
+  assign take = time_valid && ((time_cyc[15:0] & k_mask) == 16'd0) && (gap == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gap <= 2'd3;
+    else if (take)
+      gap <= 2'd0;
+    else if (gap != 2'd3)
+      gap <= gap + 2'd1;
+  end
 
   // --------------------------------------------------------------------------
   // Snapshot and toggle

@@ -97,20 +97,23 @@ module tsu_regs
   logic       read_now;
   logic [9:0] word;
 
-  // The request fields are copied every cycle, without an enable. They are
-  // held from before the toggle until the acknowledge, and a toggle takes
-  // two cycles through u_req_sync, so the copy is settled by the cycle that
-  // executes the request. The long read and write logic then starts from
-  // core registers, and only the copy is a crossing path.
+  // The address and write flag are copied every cycle, without an enable.
+  // They are taken in the address phase, a fabric cycle before the toggle
+  // is launched, and held until the acknowledge, so the copy is settled by
+  // the cycle that executes the request. The write data is launched with
+  // the toggle and is read directly in that cycle, one cycle after the
+  // toggle has passed u_req_sync, so it has a receiving cycle less the
+  // clock skew. The long read logic starts from core registers.
   logic [11:0] addr_q;
   logic        write_q;
-  logic [31:0] wdata_q;
+  logic [31:0] wdata;
 
   always_ff @(posedge clk) begin
     addr_q  <= req_addr;
     write_q <= req_write;
-    wdata_q <= req_wdata;
   end
+
+  assign wdata = req_wdata;
 
   tsu_sync u_req_sync (
     .clk   (clk),
@@ -140,7 +143,7 @@ module tsu_regs
   logic [7:0]  holdoff [CHANNELS];
   logic [3:0]  k_written;
 
-  assign k_written = (wdata_q[7:4] < 4'd4) ? 4'd4 : wdata_q[7:4];
+  assign k_written = (wdata[7:4] < 4'd4) ? 4'd4 : wdata[7:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,28 +163,28 @@ module tsu_regs
     end else begin
 
       // load request, a write of 1 wins over completion
-      if (write_now && word == W_TB_CTRL && wdata_q[0])
+      if (write_now && word == W_TB_CTRL && wdata[0])
         tb_load_pending <= 1'b1;
       else if (tb_load_done)
         tb_load_pending <= 1'b0;
 
       if (write_now) begin
         case (word)
-          W_CH_EN:      ch_en      <= wdata_q[CHANNELS-1:0];
-          W_FE_CFG:     bl_shift   <= wdata_q[3:0];
+          W_CH_EN:      ch_en      <= wdata[CHANNELS-1:0];
+          W_FE_CFG:     bl_shift   <= wdata[3:0];
           W_TB_CTRL: begin
             tb_k  <= k_written;
-            tb_kp <= wdata_q[11:8];
-            tb_ki <= wdata_q[15:12];
-            tb_kt <= wdata_q[19:16];
+            tb_kp <= wdata[11:8];
+            tb_ki <= wdata[15:12];
+            tb_kt <= wdata[19:16];
           end
-          W_TB_LIMIT:   tb_limit   <= wdata_q[30:0];
-          W_TB_COMP:    tb_comp    <= wdata_q[25:0];
-          W_COINC_WIN:  coinc_win  <= wdata_q[15:0];
-          W_COINC_CTRL: accept_all <= wdata_q[0];
+          W_TB_LIMIT:   tb_limit   <= wdata[30:0];
+          W_TB_COMP:    tb_comp    <= wdata[25:0];
+          W_COINC_WIN:  coinc_win  <= wdata[15:0];
+          W_COINC_CTRL: accept_all <= wdata[0];
           W_RO_CFG: begin
-            ro_pre <= wdata_q[8:0];
-            ro_len <= wdata_q[23:16];
+            ro_pre <= wdata[8:0];
+            ro_len <= wdata[23:16];
           end
           default: ;
         endcase
@@ -195,8 +198,8 @@ module tsu_regs
         thr[c]     <= 12'h100;
         holdoff[c] <= 8'h04;
       end else if (write_now && word == W_CH_CFG + 10'(c)) begin
-        thr[c]     <= wdata_q[11:0];
-        holdoff[c] <= wdata_q[23:16];
+        thr[c]     <= wdata[11:0];
+        holdoff[c] <= wdata[23:16];
       end
     end
 
@@ -248,7 +251,7 @@ module tsu_regs
   logic [31:0] wdata_plus_one;
   logic [31:0] count_shown [COUNTERS];
 
-  assign wdata_plus_one = wdata_q + 32'd1;
+  assign wdata_plus_one = wdata + 32'd1;
 
   // ACCEPTED and HDR_LOST come from the end of the coincidence compare, and
   // CAPTURES and TRUNC from ro_ready, which arrives late at its port. Their
@@ -311,7 +314,7 @@ module tsu_regs
       // chain lies ahead of the read select.
       assign low_sum         = {1'b0, count[i][5:0]} + {2'b00, pending};
       assign count_shown[i]  = {low_sum[6] ? high_plus_one : count[i][31:6], low_sum[5:0]};
-      assign written_value   = wdata_q;
+      assign written_value   = wdata;
       assign counted_value   = count_shown[i];
 
       // The successor is formed from the count of the cycle before, so it is
@@ -322,7 +325,7 @@ module tsu_regs
         if (!rst_n)
           high_plus_one <= 26'd1;
         else if (written)
-          high_plus_one <= wdata_q[31:6] + 26'd1;
+          high_plus_one <= wdata[31:6] + 26'd1;
         else
           high_plus_one <= count[i][31:6] + 26'd1;
       end
@@ -331,7 +334,7 @@ module tsu_regs
 
       assign count_shown[i]  = count[i];
       assign count_plus_one  = count[i] + 32'd1;
-      assign written_value   = increment[i][0] ? wdata_plus_one : wdata_q;
+      assign written_value   = increment[i][0] ? wdata_plus_one : wdata;
       assign counted_value   = increment[i][0] ? count_plus_one : count[i];
     end
 

@@ -111,17 +111,17 @@ reason = "request, acknowledge and snapshot toggles, and each domain's internal 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.tb_k"]
-reason = "TB_CTRL.K is static while the phase detector runs, and each bit passes a synchronizer into the network domain"
+reason = "each bit of TB_CTRL.K passes its own synchronizer into the network domain; while a change of K arrives, K can read a mix of old and new bits for a cycle, and the snapshot spacing of four network cycles keeps the snapshots of those cycles apart"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_netcap.snap_sec", "u_netcap.snap_cyc"]
-reason = "snapshot held in the network domain until its toggle has passed the timebase's synchronizer"
+reason = "snapshot held in the network domain for at least four network cycles (64 ns), no snapshot being taken within three cycles of the one before; the timebase copies it one core cycle after its toggle has left the two-stage synchronizer, at most 48 ns after the toggle"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata"]
-reason = "the register file copies the AHB request every cycle without an enable; the request is held from before its toggle until the acknowledge, and the toggle takes two cycles through the register file's synchronizer, so the copy has settled in the cycle that executes it"
+reason = "address and write flag are taken in the address phase, a fabric cycle before the toggle, and the register file copies them every cycle; the write data is launched with the toggle and read only in the cycle that executes the request, one core cycle after the toggle has left the two-stage synchronizer; all three are held until the acknowledge and bounded to 12.0 ns, so each has a receiving cycle less the clock skew"
 
 [[crossing]]
 scheme = "qualified"

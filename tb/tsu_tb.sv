@@ -1663,6 +1663,9 @@ module tsu_tb;
           end
           default: nph = 0;
         endcase
+        // the request toggle is held at 0 while the core is seen in reset
+        if (!f_fs2)
+          f_req = 0;
         if (addr_phase && (f_phase == 0 || f_phase == 2 || f_phase == 3 || f_phase == 6)) begin
           a = int'(ahb_haddr);
           if (trace)

@@ -174,15 +174,20 @@ if {$::tsu_scan_free} {
 # ============================================================================
 # Clock domain crossings
 # ============================================================================
-# Network snapshot. The snapshot is held for at least 16 net_clk cycles
-# while its toggle passes the synchronizer in u_timebase.
+# Network snapshot. The snapshot is held for at least four net_clk cycles
+# (64 ns), and u_timebase copies it in the cycle after its toggle has passed
+# the synchronizer, at most two core cycles and this bound after the toggle.
 set snapshot [get_pins {u_netcap.snap_sec*/CLK u_netcap.snap_cyc*/CLK u_netcap.snap_tgl*/CLK}]
 set_max_delay 12.0 -ignore_clock_latency -from $snapshot -to [get_cells u_timebase.*]
 # Network snapshot, no hold relation between net_clk and core_clk.
 set_false_path -hold -from $snapshot -to [get_cells u_timebase.*]
 
-# AHB request. Address, write and data are held from the toggle until the
-# acknowledge returns through two synchronizers.
+# AHB request. Address and write flag are taken a fabric cycle before the
+# toggle, and the write data with it; all three are held until the
+# acknowledge returns. u_regs copies address and write flag when the toggle
+# leaves its synchronizer and reads the write data a cycle later, so beyond
+# this bound address and write flag have a fabric cycle, and the write data
+# a core cycle, less the clock skew.
 set request [get_pins {u_ahb.req_addr*/CLK u_ahb.req_write*/CLK u_ahb.req_wdata*/CLK u_ahb.req_tgl*/CLK}]
 set_max_delay 12.0 -ignore_clock_latency -from $request -to [get_cells u_regs.*]
 # AHB request, no hold relation between fab_clk and core_clk.

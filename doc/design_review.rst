@@ -21,9 +21,11 @@ R1    The timebase cycles field advances      high      Order on a free-running 
       0.75 per core cycle and wraps at the              cycle stamp with the 5-bit sub-cycle    (backward and forward
       second, so ordering on it lets a later            part, modulo 256, and carry the         loads with events queued)
       event leave first.                                timebase value as payload.              and ``coinc`` (rollover)
-R2    A reset of one end of a toggle          high      A reset of either domain clears both    bench ``resets``
-      crossing replays a held request or a              ends, and the hold of 8 cycles makes
-      stale snapshot.                                   every reset visible to the other side.
+R2    A reset of one end of a toggle          high      A reset of either domain clears both    bench ``resets``,
+      crossing replays a held request or a              ends, and the hold of 8 cycles makes    cases ``replay`` and
+      stale snapshot.                                   every reset visible to the other side.  ``replay_ack``
+                                                        Each toggle is held at 0 while its
+                                                        domain sees the other in reset.
 R3    A channel's clock gate loses credits    high      No credit return, transport registers   bench ``chanen``
       and freezes events in flight.                     on the ungated clock, a disabled front
                                                         end held in reset.
@@ -33,8 +35,9 @@ R4    Four-entry queues with a credit loop    medium    The drop is decided at t
 R5    A remote primitive compared only on     high      A remote store of COINC_DEPTH entries,  bench ``coinc``
       arrival misses the board whose hit                so a pair matches whichever side
       comes later.                                      arrives last.
-R6    With K = 1 a snapshot is replaced       medium    K is clamped to at least 4 (256 ns).    bench ``regs`` and
-      while the core loads it.                                                                  ``timebase``
+R6    With K = 1 a snapshot is replaced       medium    K is clamped to at least 4, and no      bench ``regs`` and
+      while the core loads it.                          snapshot is taken within three network  ``timebase``, case
+                                                        cycles of the one before (64 ns).       ``snap_step``
 R7    Port 1 address pins on the bottom       medium    Counted in channel widths and           global route of the first
       edge of both memories.                            orientation.                            floorplan (runs/)
 R8    The ECO reserve fits neither merge      high      Less and equal results for every pair,  ``merge_loop`` on runs

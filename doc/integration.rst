@@ -102,9 +102,9 @@ AHB acknowledge     ``core_clk``  ``fab_clk``   ``ack_tgl`` through a synchroniz
                                                 the next request
 Network snapshot    ``net_clk``   ``core_clk``  ``snap_tgl`` through a synchronizer in
                                                 ``u_timebase``, with the time held for at
-                                                least 16 ``net_clk`` cycles
-``TB_CTRL.K``       ``core_clk``  ``net_clk``   a synchronizer for each bit, static while
-                                                the phase detector runs
+                                                least 4 ``net_clk`` cycles (64 ns)
+``TB_CTRL.K``       ``core_clk``  ``net_clk``   a synchronizer for each bit, so a change
+                                                can read as a mix of bits for a cycle
 Reset views         ``net_clk``,  ``core_clk``  a synchronizer for each view in
                     ``fab_clk``                 ``u_clkctl``
 Reset views         ``core_clk``  ``net_clk``,  a synchronizer for each view in
@@ -163,7 +163,9 @@ Reset           Own ports                       Other domains
                 ignored.                        later. ``FAB_STATUS[0]`` reads 0, and
                                                 the fabric registers still answer. The
                                                 network domain holds its snapshot toggle
-                                                at 0.
+                                                and the AHB slave its request toggle at
+                                                0, so no access is executed again after
+                                                the reset.
 ``net_rst_n``   ``nt_*`` are not captured.      The core domain takes no snapshot. The
                                                 timebase runs on at its present
                                                 increment, and ``trim_word`` and

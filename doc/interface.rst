@@ -81,8 +81,10 @@ other in reset while the second of these registers is 0.
 
 A register that another domain reads is never cleared asynchronously. The
 snapshot, request and acknowledge toggles are cleared at each rising edge of
-their own clock while their own domain's internal reset is low, so the
-change reaches the other domain no earlier than its view of the reset. The
+their own clock while their own domain's internal reset is low or their
+domain sees the receiving domain in reset, so the change reaches the other
+domain no earlier than its view of the reset, and no request is executed
+again after a reset of either side. The
 held data (snapshot time, request address, write flag and data, read data)
 has no reset at all. The table below gives what a reset of one domain alone
 does.
@@ -98,7 +100,8 @@ core_rst_n  All core-domain state is cleared: timebase (time 0, nominal
             slave answers ERROR to every core-domain register while it
             sees the core domain in reset, and ends an access that is
             waiting for the core with ERROR. That access is never
-            executed later. The network domain clears its snapshot toggle.
+            executed later. The network domain clears its snapshot toggle
+            and the fabric domain its request toggle.
 net_rst_n   The network capture registers and the snapshot toggle are
             cleared. The core domain clears its copy of the toggle, so no
             snapshot taken before the reset is used after it. The
@@ -142,11 +145,19 @@ to 0, and the seconds then advance by 1. ``lin`` wraps at 2^28 only.
 
 The network domain registers ``nt_sec``, ``nt_cyc`` and ``nt_valid`` at
 every ``net_clk`` edge. At the next edge, if the registered ``nt_valid`` is
-1 and the low k bits of the registered ``nt_cyc`` are zero, the registered
-time is copied into the snapshot register and the snapshot toggle is
-inverted. k is ``TB_CTRL.K``, which reaches the network domain through two
-``net_clk`` registers. The snapshot register has no reset. The toggle is
-held at 0 while the network domain sees the core domain in reset.
+1, the low k bits of the registered ``nt_cyc`` are zero and no snapshot was
+taken at the three edges before, the registered time is copied into the
+snapshot register and the snapshot toggle is inverted. The count of edges
+since the last snapshot starts full after the network reset, so the first
+snapshot is not delayed. Snapshots are therefore at least four network
+cycles (64 ns) apart whatever steps the network time makes, and the core
+uses them at least five core cycles apart. k is ``TB_CTRL.K``, each bit of
+which reaches the network domain through two ``net_clk`` registers of its
+own. While a change of K arrives, k can read a mix of old and new bits, so
+in the two or three network cycles in which its bits arrive a snapshot can
+be taken off the grid of both values or not taken. The snapshot register
+has no reset. The toggle is held at 0 while the network domain sees the
+core domain in reset.
 
 The core domain passes the toggle through two registers, t1 and t2, and
 keeps the previous t2 as t3. With ok meaning that the core domain does not
@@ -164,6 +175,8 @@ u+2    e = P - TB(u+2) in units of 2^-24 cycle, as below. The jump
        decision and P2 = P + 2 x ``incr`` are registered at the end of
        u+2.
 u+3    Either the jump or the filter update is applied at the end of u+3.
+       The update uses KP, KI and KT of cycle u+3, and ``TB_ERR`` and
+       ``TB_STATUS.LOCKED`` are loaded at the end of u+3.
 =====  ================================================================
 
 The error e is a 32-bit signed value. With ds = P.sec - TB.sec: if ds is
@@ -210,7 +223,7 @@ leaves reset.
 -------------------------
 
 Each valid word (``smp_valid`` = 1) with samples s0 and s1 is processed as
-below. ``T`` is ``CH_CFG[c].THR`` (12 bits), ``H`` is ``CH_CFG[c].HOLDOFF``
+below. ``T`` is ``CH_CFG[c].THR`` (12 bits, unsigned), ``H`` is ``CH_CFG[c].HOLDOFF``
 and ``S`` is ``FE_CFG.BL_SHIFT``, each as it stands in cycle t, when the
 word is at the port.
 
@@ -273,7 +286,8 @@ Bits    Content
 The ring position ``wcnt`` (24 bits) counts the words written to the ring
 since the core reset, and the word is written at address ``wcnt[8:0]``.
 ``wcnt`` is not cleared by a channel restart. ``since`` counts the words
-written since the front end's last restart, saturating at 511. In the
+written since the front end's last restart, saturating at 511.
+``since`` is 0 in every cycle in which ``CH_EN[c]`` is 0. In the
 formulas below ``wcnt(r)`` and ``since(r)`` are the values in cycle r, which
 count the writes issued before cycle r.
 
@@ -439,8 +453,9 @@ data cycle and ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1 in the second.
 
 A fabric register (0x000 to 0x03C) answers OKAY in the first data cycle. Its
 read data is loaded into ``ahb_hrdata`` at the end of the address phase, and
-a write takes ``ahb_hwdata`` at the end of the first data cycle.
-``ahb_hrdata`` is loaded only by reads. A transfer is taken only while
+a write takes ``ahb_hwdata`` at the end of the first data cycle. A read of
+SCRATCH whose address phase is the data phase of a write to SCRATCH returns
+the data being written. ``ahb_hrdata`` is loaded only by reads. A transfer is taken only while
 ``ahb_hreadyout`` is 1.
 
 A core register (0x040 and up) holds ``ahb_hreadyout`` at 0 from the first
@@ -452,8 +467,8 @@ takes effect at the end of that cycle, a read captures the register's value
 of that cycle, and the acknowledge toggle takes the request's value. The
 fabric domain passes the acknowledge toggle through two ``fab_clk``
 registers. At the end of a fabric cycle in which the second of them equals
-the request toggle, ``ahb_hrdata`` is loaded with the captured value and
-``ahb_hreadyout`` rises with OKAY. If the slave sees the core domain in
+the request toggle, ``ahb_hrdata`` is loaded with the captured value of a
+read and ``ahb_hreadyout`` rises with OKAY. If the slave sees the core domain in
 reset in any cycle of the wait, it clears the request toggle, and the
 transfer ends with the two-cycle ERROR.
 
@@ -467,18 +482,21 @@ Cycle                              ``ahb_hreadyout``, ``ahb_hresp``, action
 =================================  ==============================================
 a, error transfer                  a+1: 0, 1. a+2: 1, 1.
 a, fabric register                 a+1: 1, 0. Read data was loaded at the end
-                                   of a, a write takes ``ahb_hwdata`` at the
-                                   end of a+1.
+                                   of a (for SCRATCH in the data phase of a
+                                   write to it, ``ahb_hwdata`` of a), a write
+                                   takes ``ahb_hwdata`` at the end of a+1.
 a, core register                   a+1: 0, 0. At the end of a+1 the write data
                                    is taken and the request toggle inverted.
 w >= a+2, core seen in reset       the request toggle is cleared at the end of
 (also w = a+1)                     w. w+1: 0, 1. w+2: 1, 1.
-w >= a+2, acknowledge equal        ``ahb_hrdata`` is loaded at the end of w.
-                                   w+1: 1, 0.
+w >= a+2, acknowledge equal        a read's data is loaded into ``ahb_hrdata``
+                                   at the end of w. w+1: 1, 0.
 reset or idle                      1, 0
 =================================  ==============================================
 
-The toggles are cleared as the snapshot toggle is. The core side passes
+The toggles are cleared as the snapshot toggle is, so the request toggle
+is held at 0 in every cycle in which the slave sees the core domain in
+reset, whether an access waits or not. The core side passes
 the request toggle through two registers, the first taking (request AND
 ok), where ok means that the core domain does not see the fabric domain in
 reset. The acknowledge toggle is cleared while ok is 0, and an access is
@@ -492,7 +510,8 @@ the core domain in reset.
 
 Reset values are in hexadecimal. RW registers read back what was written,
 except where noted. A write to a read-only register is ignored, and a read
-of a write-only bit returns 0.
+of a write-only bit returns 0. Bits outside the listed fields read 0, and
+writes to them are ignored.
 
 =====  ============  ====  ==========  ========================================
 Addr   Name          Type  Reset       Content
@@ -533,7 +552,8 @@ Addr   Name          Type  Reset       Content
 =====  ============  ====  ==========  ========================================
 
 ``TB_CTRL.LOAD`` is set by writing 1 and reads 1 while the load is pending.
-Writing 0 to it leaves it unchanged. ``TB_CTRL.K`` written below 4 is stored
+Writing 0 to it leaves it unchanged. A write of 1 executed in the cycle in
+which a jump clears LOAD leaves the load pending. ``TB_CTRL.K`` written below 4 is stored
 as 4. A read of ``TB_NOW_CYC`` returns TB.cyc of the executing cycle and
 latches that cycle's seconds and fraction for the next three registers.
 Counters (CNT) are 32 bits and wrap. A write loads the written value, and
@@ -577,5 +597,6 @@ Configuration write during traffic      takes effect from the cycle after
                                         the executing cycle, RO_CFG at the
                                         next capture's HB, TB_CTRL.K after
                                         two network cycles more
-Snapshot replaced while being loaded    cannot happen, K >= 4 gives 256 ns
+Snapshot replaced while being loaded    cannot happen, snapshots are at
+                                        least 64 ns apart (section 3.3)
 ======================================  ==================================

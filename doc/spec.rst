@@ -81,9 +81,10 @@ Each domain has an active-low reset port. It is asserted asynchronously and
 released through a two-stage synchronizer and a hold of 8 cycles, so the
 internal reset of a domain lasts at least 10 of its own cycles. The hold
 makes every reset long enough to be seen by the other domains before it ends
-(two registers of a 12 ns clock see any pulse longer than 24 ns), which keeps
-the toggle handshakes from replaying a request after a reset of one side.
-The other domains use their view of a reset as a synchronous clear of their
+(two registers of a 12 ns clock see any pulse longer than 24 ns). Each
+toggle is held at 0 while its own domain is in reset or sees the receiving
+domain in reset, so a handshake never replays a request after a reset of
+one side. The other domains use their view of a reset as a synchronous clear of their
 own end of each crossing, so a reset never reaches a running domain's
 registers asynchronously. In ``test_mode`` the port resets are used
 directly.
@@ -103,20 +104,27 @@ the enable tree, the shift paths and the capture paths are all timed at
 
 The crossings are few and narrow. The table below lists them.
 
-================================  =================  ============================
+================================  =================  ===============================
 Crossing                          Scheme             Bound
-================================  =================  ============================
-network snapshot to timebase      toggle, held data  12.0 ns, K >= 4 gives 256 ns
+================================  =================  ===============================
+network snapshot to timebase      toggle, held data  12.0 ns, held for 64 ns or more
 AHB request to register file      toggle, held data  12.0 ns
 register file acknowledge         toggle, held data  12.0 ns
-TB_CTRL.K to network domain       static, 2 stages   12.0 ns
+TB_CTRL.K to network domain       2 stages per bit   12.0 ns
 reset views between domains       2-stage sync       12.0 ns
 scan paths of lockup latches      unused, scan_en 0  12.0 ns
-================================  =================  ============================
+================================  =================  ===============================
 
-Held data is stable for at least one receiving cycle before its toggle is
-seen, because the toggle passes two registers after the data is written.
-Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
+The receiving domain copies held data in the cycle after its toggle has
+left the two-stage synchronizer, or, for the request address and write flag,
+which are written a fabric cycle before the toggle, at the edge where the
+toggle leaves it. Held data therefore has at least one receiving cycle less
+the clock skew beyond its bound. The network domain takes no snapshot
+within three network cycles of the one before, so a snapshot is held for at
+least 64 ns, and the timebase has copied it 48 ns after its toggle at the
+latest. Each bit of ``TB_CTRL.K`` passes its own synchronizer, so during a
+change of K the network domain can read a mix of old and new bits for a
+cycle. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
 12.0 ns with ``set_false_path -hold``, which keeps the skew between data
 bits below one receiving cycle. No clock group or blanket false path is
 used.

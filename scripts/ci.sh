@@ -88,6 +88,14 @@ sed -f tests/cases/bad_reset.sed "$synth_netlist" >build/ci/bad_reset.v
 step reset_bad_input refuses "FAIL unknown control outputs: ahb_hresp" \
   scripts/reset_sim.sh build/ci/bad_reset.v build/ci/reset_bad
 
+# request crossing with its delays, on the RTL and on a register file that
+# copies the write data at the edge at which the request is seen
+step request_crossing scripts/request_crossing.sh rtl build/ci/request_crossing
+rm -rf build/ci/bad_rtl && cp -r rtl build/ci/bad_rtl
+sed -f tests/cases/bad_request_crossing.sed rtl/tsu_regs.sv >build/ci/bad_rtl/tsu_regs.sv
+step request_crossing_bad_input refuses "request_crossing: FAIL 8 errors" \
+  scripts/request_crossing.sh build/ci/bad_rtl build/ci/request_crossing_bad
+
 # legal placement, without repair, for the checks below
 legalize() {
   STAGE_OUT=$PWD/$placed make --no-print-directory -f flow/flow.mk run \

@@ -16,6 +16,13 @@ synth = "$results/1_synth.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
+# ---- directed port cases of the request, snapshot and SCRATCH rules
+[[extra_bench]]
+top       = "tsu_cases_tb"
+files     = ["model/tsu_model.sv", "tests/cases/port_cases_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=replay", "+case=replay_ack", "+case=snap_step", "+case=scratch_raw"]
+
 # ---- timing modes
 [[mode]]
 name = "func"

@@ -39,6 +39,13 @@ plusargs  = ["+test=rotation +case=pair +stepping=2", "+test=rotation +case=thre
              "+test=rotation +case=eight +stepping=2", "+test=rotation +case=reset +stepping=2",
              "+test=rotation +case=disable +stepping=2", "+test=rotation +case=wrap +stepping=2"]
 
+# ---- directed port cases of the request, snapshot and SCRATCH rules
+[[extra_bench]]
+top       = "tsu_cases_tb"
+files     = ["build/eco/src/patched/model/tsu_model.sv", "tests/cases/port_cases_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=replay", "+case=replay_ack", "+case=snap_step", "+case=scratch_raw"]
+
 # ---- the ECO's size (specification, section 9)
 [[goal]]
 figure = "eco_cells_changed"

@@ -71,6 +71,10 @@ export FLOORPLAN        = columns
 export FE_SIDE          = strip
 export CORE_UTIL_TARGET = 0.48
 export CORE_ASPECT      = 1.5
+# The outline is fixed at RTL freeze: the core width that 48% gave the
+# frozen netlist (1,879.78 x 2,810.72 um die). Set it empty to derive the
+# width from CORE_UTIL_TARGET, as trials of other outlines do.
+export CORE_WIDTH      ?= 1859.78
 export CORE_MARGIN      = 10
 export MACRO_HALO       = 20
 export MACRO_SPACING    = 60

@@ -32,7 +32,7 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage merge_loop clean FORCE
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage merge_loop crossing_margin clean FORCE
 all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
@@ -219,6 +219,14 @@ merge_loop: $(MERGE_DB)
 	mkdir -p $(REPORTS)
 	STAGE_IN=$(MERGE_DB) SDC_FILE=$(FLOW_DIR)/constraints/tsu_func.sdc \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/merge_loop.tcl 2>&1 | tee $(REPORTS)/merge_loop_$(notdir $(basename $(MERGE_DB))).txt
+
+# Margin of held data at each toggle crossing, beyond its 12.0 ns bound
+CROSS_DB ?= $(RESULTS)/6_final.odb
+
+crossing_margin: $(CROSS_DB)
+	mkdir -p $(REPORTS)
+	set -o pipefail; STAGE_IN=$(CROSS_DB) SDC_FILE=$(FLOW_DIR)/constraints/tsu_func.sdc \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/crossing_margin.tcl 2>&1 | tee $(REPORTS)/crossing_margin_$(notdir $(basename $(CROSS_DB))).txt
 
 # One script on one database, for a look between stages:
 #   make -f flow/flow.mk run SCRIPT=flow/scripts/report_cells.tcl STAGE_IN=...

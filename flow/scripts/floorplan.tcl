@@ -71,6 +71,10 @@ if {$::env(FLOORPLAN) eq "rows"} {
 set min_width [expr {max($min_width, $min_height / $aspect)}]
 
 set binding utilization
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set binding "fixed outline"
+}
 if {$core_width < $min_width} {
   set core_width $min_width
   set binding "macro arrangement"

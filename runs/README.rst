@@ -11,35 +11,37 @@ slow corner (ss, 1.60 V, 100 C) in the ``func`` mode with 5% derates and
 the specification's uncertainty. A dash means that the stage was not
 reached.
 
-=====  =======  ==================  ========  ==========  ======  =========  =======  ===============
-Run    Commit   Stage reached       WNS (ns)  TNS (ns)    Hold    Overflow   DRC      Cell area (um2)
-=====  =======  ==================  ========  ==========  ======  =========  =======  ===============
-r01    73c4961  synthesis           --        --          --      --         --       902,282
-r02    ee3c12b  global route        -9.582    -2,941      --      155,469    --       1,109,659
-r03    73c4961  merge synthesis     +4.22     --          --      --         --       --
-r04    bca2a6d  early global route  --        --          --      101,441    --       1,048,090
-r05    2261a0b  early global route  -19.581   -11,608     +0.068  90,545     --       793,979
-r06    bb4dee4  detailed placement  -2.988    -203        +0.059  --         --       814,566
-r07    c11e23a  global route        -23.641   -13,166     -0.493  178,353    --       793,979
-r08    4c354e0  detailed placement  -2.380    -269        +0.069  --         --       819,938
-r09    c618fbc  early global route  -2.380    -269        +0.069  122,622    --       819,938
-r10    45aebb8  detailed route      -4.459    -1,508      -0.850  241,842    --       819,938
-r11    9d65b3c  detailed placement  -1.891    -102        +0.063  --         --       853,347
-r12    99671fc  detailed placement  -3.049    -136        +0.061  --         --       855,179
-r13    6a3556e  detailed placement  -2.577    -76         +0.061  --         --       855,179
-r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    --       853,491
-r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --       853,491
-r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --       853,491
-r17    e46e401  GDS, sign-off       -4.394    -1,372      -3.959  194,265    460,764  1,267,523
-r18    bd8dd88  GDS                 -4.924    -974.5      -0.203  204,533    843,039  1,289,283
-r19    085fe2f  global route        +0.068    0.000       +0.060  42,637     --       849,376
-r20    5138016  tree, shift hold    -1.799    -51.8       +0.050  163,265    --       1,261,151
-r21    0083b3a  ECO, placed base    --        --          --      --         --       --
-r22    874a7de  GDS, sign-off       -5.397    -925.9      -0.188  205,550    839,191  1,261,151
-r23    94da1c9  GDS, sign-off       -4.965    -1,400.5    -0.022  197,209    874,863  1,259,793
-r24    a398ad9  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843  1,259,530
-r25    8ebbe24  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843  1,259,530
-=====  =======  ==================  ========  ==========  ======  =========  =======  ===============
+=====  =======  ==================  ========  ==========  ======  =========  =========  ===============
+Run    Commit   Stage reached       WNS (ns)  TNS (ns)    Hold    Overflow   DRC        Cell area (um2)
+=====  =======  ==================  ========  ==========  ======  =========  =========  ===============
+r01    73c4961  synthesis           --        --          --      --         --         902,282
+r02    ee3c12b  global route        -9.582    -2,941      --      155,469    --         1,109,659
+r03    73c4961  merge synthesis     +4.22     --          --      --         --         --
+r04    bca2a6d  early global route  --        --          --      101,441    --         1,048,090
+r05    2261a0b  early global route  -19.581   -11,608     +0.068  90,545     --         793,979
+r06    bb4dee4  detailed placement  -2.988    -203        +0.059  --         --         814,566
+r07    c11e23a  global route        -23.641   -13,166     -0.493  178,353    --         793,979
+r08    4c354e0  detailed placement  -2.380    -269        +0.069  --         --         819,938
+r09    c618fbc  early global route  -2.380    -269        +0.069  122,622    --         819,938
+r10    45aebb8  detailed route      -4.459    -1,508      -0.850  241,842    --         819,938
+r11    9d65b3c  detailed placement  -1.891    -102        +0.063  --         --         853,347
+r12    99671fc  detailed placement  -3.049    -136        +0.061  --         --         855,179
+r13    6a3556e  detailed placement  -2.577    -76         +0.061  --         --         855,179
+r14    e89bf3c  global route        -10.657   -1,298      -0.469  328,697    --         853,491
+r15    e048951  global route        -1.567    -37.1       +0.060  162,125    --         853,491
+r16    0ffcbaa  global route        -0.496    -1.477      +0.060  162,338    --         853,491
+r17    e46e401  GDS, sign-off       -4.394    -1,372      -3.959  194,265    460,764    1,267,523
+r18    bd8dd88  GDS                 -4.924    -974.5      -0.203  204,533    843,039    1,289,283
+r19    085fe2f  global route        +0.068    0.000       +0.060  42,637     --         849,376
+r20    5138016  tree, shift hold    -1.799    -51.8       +0.050  163,265    --         1,261,151
+r21    0083b3a  ECO, placed base    --        --          --      --         --         --
+r22    874a7de  GDS, sign-off       -5.397    -925.9      -0.188  205,550    839,191    1,261,151
+r23    94da1c9  GDS, sign-off       -4.965    -1,400.5    -0.022  197,209    874,863    1,259,793
+r24    a398ad9  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843    1,259,530
+r25    8ebbe24  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843    1,259,530
+r26    b31814a  GDS, sign-off       -6.323    -1,164.9    -0.096  224,692    1,122,635  1,277,810
+r27    8e0e747  tree, global route  -4.198    -594.0      -0.070  206,579    --         --
+=====  =======  ==================  ========  ==========  ======  =========  =========  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
 scan replacement. The slack of r03 is that of the merge loop alone, before
@@ -142,3 +144,16 @@ folders started empty (record r25). It is the release run of release
 1.0. Its row is read like r23's and repeats r24's to the figure, and its
 base sign-off wrote ``runs/signoff.csv`` unchanged. The same record holds
 a trial outline at 32% and the bound on sharing the queued time.
+
+r26 ran ``make signoff RECORD=--record ROUTE_CORES=14 JOBS=6`` in a
+clean clone of b31814a, the RTL with the four crossing faults mended,
+brought to 9edda2e before its sign-off began (record r26). Its row is
+read like r23's. Its base sign-off ended in SIGNOFF FAIL with 20 checks
+passing, on goals (a die 0.02% over its goal) and the seven open
+classes, and wrote the sixth version of ``runs/signoff.csv``.
+
+r27 took 8e0e747, whose floorplan keeps the outline fixed at RTL
+freeze, in a clean clone through the tree and the global route after it
+(record r26, section 5). Its timing is that of the global route's
+parasitics after the hold delay cells, as r20's, and its overflow that
+of the route after the tree.

@@ -13,12 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r25 (north up, `make signoff` from a clean clone of 8ebbe24, with the
-flow of a398ad9 and the RTL of bd8dd88): eight ring memories in two
-columns, the two header memories in the central band, the front ends
-along the west edge. Its route is not clean.
+r26 (north up, `make signoff` from a clean clone of b31814a, the RTL with
+the four crossing faults mended): eight ring memories in two columns, the
+two header memories in the central band, the front ends along the west
+edge. Its route is not clean.
 
-![Layout of run r25](runs/r25_layout.png)
+![Layout of run r26](runs/r26_layout.png)
 
 ## Targets and results
 
@@ -28,35 +28,42 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.569 ns, TNS -1.392 ns and hold +0.060 ns at the legal placement in the flow constraints, after routability- and timing-driven placement, setup repair and legalization (r23 and r24 the same; r18 gave -0.079 ns with the flow of bd8dd88) | 8ebbe24, r25 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.786 ns at ss in func (sign-off, extracted), 1,751 of 43,886 endpoints, 1,975 ns in all, worst from the timebase's delay line into the merge's transport register; on a route with 874,843 violations (record r25, the same as r24). r23: -5.484 ns | 8ebbe24, r25 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -1.467 ns at ss after routing (AHB address into the read data, sign-off, extracted; r23: -5.484 ns through two shift hold cells, which are gone since r24); net_clk met with +4.630 ns | 8ebbe24, r25 |
-| Hold | 50 ps at ss and ff | met at ss in func; -0.064 ns at ff in func and shift (33 scan paths into the coincidence unit's accept slots), -0.016 ns at ss and -0.064 ns at tt in shift on the input smp_data[65], after one delay cell on each hold miss of the global route. r23: -0.013 and -0.015 ns at ff | 8ebbe24, r25 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.541 ns, TNS -1.022 ns and hold +0.061 ns at the legal placement on the outline fixed at RTL freeze (r27). r26, whose outline grew with the netlist, gave -1.754 ns and -31.9 ns, led by recovery paths from the core's internal reset into the timebase; r25 gave -0.569 ns on the frozen netlist | 8e0e747, r27; b31814a, r26 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -6.913 ns at ss in func (sign-off, extracted), 1,307 of 43,823 endpoints, 1,619 ns in all, worst from `u_coinc.remote_time` into `u_coinc.local_pending`; recovery -1.868 ns in func and -1.087 ns in shift from the internal and port core resets into the timebase; on a route with 1,122,635 violations (record r26). r25: -4.786 ns, recovery met | b31814a, r26 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -3.428 ns at ss after routing (`ahb_haddr[9]` into the read data, sign-off, extracted; r25: -1.467 ns); no net_clk path among the failing ones | b31814a, r26 |
+| Hold | 50 ps at ss and ff | met at ss; -0.046 ns at tt and -0.027 ns at ff in func and shift, on 2 scan paths from the merge queue into the coincidence unit, after one delay cell on each hold miss of the global route. r25: -0.064 ns at ff on 33 paths | b31814a, r26 |
+| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 11.545 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +0.797 ns in the flow's timing, +0.195 ns at sign-off with derates; skew -1.252 ns), request address 26.939 ns, snapshot 17.881 ns, read data 26.605 ns (`make -f flow/flow.mk crossing_margin`, record r26) | b31814a, r26 |
 | Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
 | Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000), estimate | 97,906 cells, 84,325 without buffers, at synthesis (r18 and r25 alike); the plan is corrected to 98,000 from this netlist (specification, section 3.4) | 8ebbe24, r25 |
-| Starting utilization | 48% | 47.9% at the floorplan (r25, as r18); 48.1% on r17's final database (`scripts/check_floorplan.tcl`) | 8ebbe24, r25; e46e401, r17 |
-| Routing | no overflow, met1 to met4 | overflow 197,058 after the tree (r23: 197,209), 874,843 violations after one detailed-route iteration and, at sign-off, 122,210 shorts and 184,232 DRC markers (record r25, the same as r24). 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD and 0.33% on VSS at 268.1 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 8ebbe24, r25 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.657 ns from the pair results and -1.959 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); +0.378 and -0.207 ns after the tree with placement parasitics | 8ebbe24, r25; 5138016, r20 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 146 cells (7 flops) on r25's routed base; equiv, rtl, frozen, bench (with six rotation cases) and scan shift pass; the select loop misses by 2.747 to 3.647 ns on its route (-1.657 to -1.959 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base, SIGNOFF OPEN with 22 checks passing (record r25, the same as r24) | 8ebbe24, r25 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 197,058 (record r25, the same as r24). `signoff run --release`: SIGNOFF FAIL on the same seven classes (release 1.0, below) | 8ebbe24, r25 |
+| Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis (97,906 on the frozen netlist of r25); the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 |
+| Starting utilization and die | 48%, die at most 5,290,000 um2 | r26 derived its outline from 48% of the grown netlist: 47.8%, die 1,880.70 x 2,813.44 um (5,291,242 um2), which fails sign-off's goals check by 0.02%. From 8e0e747 the outline is fixed at RTL freeze: 48.0% on the die of 1,879.78 x 2,810.72 um (5,283,540 um2) at the floorplan of r27 | b31814a, r26; 8e0e747, r27 |
+| Routing | no overflow, met1 to met4 | overflow 224,692 after the tree, 1,122,635 violations after one detailed-route iteration and, at sign-off, 155,208 shorts and 208,692 DRC markers (record r26). r25: 197,058, 874,843, 122,210 and 184,232. On the fixed outline of 8e0e747 the route after the tree overflowed by 206,579 (r27). 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | b31814a, r26; 8e0e747, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.35% (6.2 mV) on VDD at 272.9 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | b31814a, r26 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.838 ns from the pair results and -2.103 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r25: -1.657 and -1.959 ns | b31814a, r26 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r26's routed base, the patch applying to the mended RTL unchanged; equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and scan shift pass; the select loop misses by 3.291 to 3.899 ns on its route (-1.838 to -2.103 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base, with goals on the base's die: SIGNOFF FAIL with 21 checks passing (record r26) | b31814a, r26 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; goals fails on the die (5,291,242 um2, 0.02% over, fixed at 8e0e747 and not yet signed off), and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 224,692 (record r26). Release 1.0 (r25) stood at SIGNOFF OPEN with 21 checks passing | b31814a, r26 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
-`signoff` pass, with one mutant surviving in r24 and r25 (30 of 30 and 19 of 20 caught on the RTL of bd8dd88,
-where earlier runs left two; the specification, section 10, argues that
-neither can be seen at the ports from a simulated start). The bench also passes on the synthesized
-and final netlists of r17 from three random starts and from all ones. The
-scan chains are stitched by location, and `scripts/scan_shift.sh` flushed
-all eight chains (2,186 and 2,187 flops) of r25's final netlist and of its
-ECO netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh`
-found no control output unknown after reset on r25's final netlist, and
-runs in CI on the synthesized netlist. The open items, each with its figure, are listed in
-`signoff/pending`.
+`signoff` pass on the mended RTL of b31814a, with one mutant surviving
+(`u_coinc.remote_ptr`, 30 of 30 and 19 of 20 caught; the specification,
+section 10, argues that it cannot be seen at the ports from a simulated
+start). The port cases of the four crossing faults run as an extra
+bench of both configurations. The bench also passed on r26's
+synthesized and final netlists from three random starts and from all
+ones (gatesim). The scan chains are stitched by location, and
+`scripts/scan_shift.sh` flushed all eight chains of r26's final netlist
+(2,182 and 2,183 flops) and of its ECO netlist; it fails on a cut chain
+(run r08). `scripts/reset_sim.sh` found no control output unknown after
+reset on r26's final netlist, and runs in CI on the synthesized netlist.
+The reference model differs from the specification in one window after
+a core reset (pending row `model_reset_window`). The open items, each
+with its figure, are listed in `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 delivers both revisions, the base and the second stepping,
+Release 1.0 was made from r25, before the RTL change of b31814a (next
+section); its figures are given here, and the table above gives those of
+r26. It delivers both revisions, the base and the second stepping,
 with their hand-off views. Neither is signed off: each stands in
 SIGNOFF OPEN, with every open class listed in `signoff/pending` with its
 figure and cause, and all of them follow from a global route that
@@ -96,9 +103,38 @@ setup went from -4.924 ns (flow report, r18) to -4.786 ns (sign-off,
 r25) and the overflow after the tree from 204,533 to 197,058. The cell
 count was corrected in the specification from 36,000 to 98,000.
 
+## Since release 1.0
+
+Four faults at the ports and crossings were mended in the RTL at
+b31814a, each shown by a directed case that fails on the RTL of release
+1.0 and passes after the mend (record r26):
+
+- a completed AHB access was executed again after a core reset, because
+  the request toggle stayed at 1 through it; the toggle is now held at 0
+  while the fabric domain sees the core domain in reset (cases `replay`
+  and `replay_ack`);
+- a step of network time or a change of `TB_CTRL.K` could replace a
+  snapshot while the core copied it; no snapshot is now taken within
+  three network cycles of the one before (case `snap_step`);
+- a read of SCRATCH in the data phase of a write to it returned the old
+  value; it now returns the data being written (case `scratch_raw`);
+- the write data was copied at the edge at which its toggle left the
+  synchronizer, with only the toggle's delay as margin; it is now read a
+  core cycle later, so it has a receiving cycle less the clock skew
+  (`scripts/request_crossing.sh`, with delays, in CI).
+
+The port cases are an extra bench of both sign-off configurations,
+which the coverage and mutant checks run; the locked bench passes its
+twelve runs on the mended RTL. The layout was run again from synthesis
+(r26), and both revisions were signed off again. The grown netlist
+moved the derived outline 0.02% over the die goal, so the outline is
+now fixed at RTL freeze (8e0e747), shown through the global route in
+r27. The full flow and sign-off of 8e0e747 have not been run.
+
 ## RTL freeze
 
-The RTL is frozen as of commit bd8dd88. A later change to `rtl/` needs a
+The RTL is frozen as of commit bd8dd88 and was changed once since, at
+b31814a, for the four faults above. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test, and its
 commit gives that reason. The ECO of the second stepping is a patch in
 `eco/` and leaves `rtl/` as it is.
@@ -138,10 +174,12 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations, then the ECO of the second stepping with its sign-off and shift simulation |
 | `make sources` | the IR check's feed points at the ends of the met5 straps, written to `signoff/tsu_power.toml` from the power grid |
 | `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it, `make eco_handoff` writes its views) |
+| `scripts/request_crossing.sh RTL_DIR` | the AHB request crossing of an RTL folder, simulated with its delays |
+| `make -f flow/flow.mk crossing_margin CROSS_DB=...` | the margin of each toggle crossing's held data beyond its bound, with the clock skews |
 | `make -f flow/flow.mk merge_loop MERGE_DB=...` | the worst setup slack of the merge unit's select loop from each group of its registers |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 
-`.ci/run` took 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
+`.ci/run` took 11 min 1 s at 8e0e747 with a layout run beside it (14 checks, the request crossing case and its bad input among them), 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
 through global placement took 5 min 30 s, and the function checks of
 `signoff` (lock, design, bench, coverage, mutants) ran beside it in 2 min
 40 s. The early sign-off took 1 min 19 s, the ECO bench 1 min 35 s and its

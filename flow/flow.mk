@@ -32,7 +32,7 @@ COMMON   := $(FLOW_CONFIG) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/repo
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage merge_loop crossing_margin clean FORCE
+.PHONY: all views synth floorplan gpl_grt place grt scan cts route final gds handoff picture cuts ci check paths run congestion usage merge_loop crossing_margin gate_check clean FORCE
 all: handoff
 
 views:     $(FLOW_BUILD)/macros/views.done
@@ -227,6 +227,16 @@ crossing_margin: $(CROSS_DB)
 	mkdir -p $(REPORTS)
 	set -o pipefail; STAGE_IN=$(CROSS_DB) SDC_FILE=$(FLOW_DIR)/constraints/tsu_func.sdc \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/crossing_margin.tcl 2>&1 | tee $(REPORTS)/crossing_margin_$(notdir $(basename $(CROSS_DB))).txt
+
+# Setup slack of each clock gate's enable at ss in func, with the given
+# parasitics (sign-off's ss extraction by default)
+GATE_DB   ?= $(RESULTS)/6_final.odb
+GATE_SPEF ?= $(FLOW_ROOT)/build/signoff/tsu/parasitics/ss_100C_1v60.spef
+
+gate_check: $(GATE_DB)
+	mkdir -p $(REPORTS)
+	set -o pipefail; STAGE_IN=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) SDC_FILE=$(FLOW_DIR)/constraints/tsu_func.sdc \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/gate_check.tcl 2>&1 | tee $(REPORTS)/gate_check_$(notdir $(basename $(GATE_DB))).txt
 
 # One script on one database, for a look between stages:
 #   make -f flow/flow.mk run SCRIPT=flow/scripts/report_cells.tcl STAGE_IN=...

@@ -317,7 +317,6 @@ module tsu_model #(
       net_k_sync1 <= 4'd4;
       net_k       <= 4'd4;
       snap_gap    <= 2'd3;
-      snap_toggle <= 1'b0;
     end else begin
       nt_sec_q    <= nt_sec;
       nt_cyc_q    <= nt_cyc;
@@ -328,11 +327,16 @@ module tsu_model #(
         snap_gap <= 2'd0;
       else if (snap_gap != 2'd3)
         snap_gap <= snap_gap + 2'd1;
-      if (!net_core_ok)
-        snap_toggle <= 1'b0;
-      else if (snap_take)
-        snap_toggle <= ~snap_toggle;
     end
+  end
+
+  // The core domain reads the toggle, so it is cleared at clock edges while
+  // this domain is in reset or sees the core domain in reset.
+  always_ff @(posedge net_clk) begin
+    if (!net_rst_int_n || !net_core_ok)
+      snap_toggle <= 1'b0;
+    else if (snap_take)
+      snap_toggle <= ~snap_toggle;
   end
 
   // snapshot register has no reset
@@ -1119,6 +1123,18 @@ module tsu_model #(
     endcase
   end
 
+  // The fabric reads the toggle and the read data. The toggle is cleared at
+  // clock edges while this domain is in reset or sees the fabric domain in
+  // reset, and the read data has no reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_int_n || !core_fab_ok)
+      ack_toggle <= 1'b0;
+    else if (access_now)
+      ack_toggle <= req_sync2;
+    if (core_rst_int_n && access_now && !req_write)
+      ack_rdata <= core_rdata;
+  end
+
   function automatic logic [31:0] count_next(logic [31:0] value, logic hit, logic [31:0] written,
                                              logic [31:0] increment);
     return (hit ? written : value) + increment;
@@ -1128,8 +1144,6 @@ module tsu_model #(
     if (!core_rst_int_n) begin
       req_sync1    <= 1'b0;
       req_sync2    <= 1'b0;
-      ack_toggle   <= 1'b0;
-      ack_rdata    <= '0;
       now_sec      <= '0;
       now_frac     <= '0;
       ch_en        <= '0;
@@ -1166,17 +1180,12 @@ module tsu_model #(
       // request crossing
       req_sync1 <= req_toggle & core_fab_ok;
       req_sync2 <= req_sync1;
-      if (!core_fab_ok)
-        ack_toggle <= 1'b0;
-      else if (access_now)
-        ack_toggle <= req_sync2;
 
       write = access_now && req_write;
       wdata = req_wdata;
 
       // read capture
       if (access_now && !req_write) begin
-        ack_rdata <= core_rdata;
         if (req_addr == 12'h060) begin
           now_sec  <= tb_now.sec;
           now_frac <= tb_now.frac;
@@ -1257,10 +1266,6 @@ module tsu_model #(
       fab_write_pending <= 1'b0;
       scratch           <= '0;
       ack_sync          <= 2'b00;
-      req_toggle        <= 1'b0;
-      req_addr          <= '0;
-      req_write         <= 1'b0;
-      req_wdata         <= '0;
     end else begin : ahb
       logic take;
       logic error;
@@ -1322,18 +1327,15 @@ module tsu_model #(
         AHB_CORE1: begin
           req_wdata <= ahb_hwdata;
           if (!fab_core_ok) begin
-            req_toggle    <= 1'b0;
             ahb_state     <= AHB_ERR1;
             ahb_hresp     <= 1'b1;
           end else begin
-            req_toggle    <= ~req_toggle;
             ahb_state     <= AHB_WAIT;
           end
         end
 
         AHB_WAIT: begin
           if (!fab_core_ok) begin
-            req_toggle    <= 1'b0;
             ahb_state     <= AHB_ERR1;
             ahb_hresp     <= 1'b1;
           end else if (ack_sync[1] == req_toggle) begin
@@ -1350,11 +1352,18 @@ module tsu_model #(
           ahb_hresp     <= 1'b0;
         end
       endcase
-
-      // the request toggle is cleared as the snapshot toggle is
-      if (!fab_core_ok)
-        req_toggle <= 1'b0;
     end
+  end
+
+  // The core domain reads the toggle and the held request (address, write
+  // flag and data, which are written above and have no reset). The toggle is
+  // cleared at clock edges while this domain is in reset or sees the core
+  // domain in reset, as the snapshot toggle is.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_int_n || !fab_core_ok)
+      req_toggle <= 1'b0;
+    else if (ahb_state == AHB_CORE1)
+      req_toggle <= ~req_toggle;
   end
 
 endmodule

@@ -497,15 +497,14 @@ module tsu_cases_tb;
   // Case replay_ack
   // ==========================================================================
   // The core reset is asserted a swept time after the address phase of a
-  // read of COINC_WIN. Up to 61 ns the reset comes before the core executes
-  // the read, which ends with ERROR. From 129 ns it comes just after the
-  // read has ended with OKAY, the third core access of the pass. Fabric
-  // registers are accessed back to back during the reset, and COINC_WIN is
-  // read again in the first fabric cycle in which the slave sees the core.
-  //
-  // Delays of about 64 to 120 ns are left out. The reset then falls between
-  // the core's capture of the read data and its load into ahb_hrdata, and
-  // the model clears the captured data at the reset, which the design holds.
+  // read of COINC_WIN and held for 248 ns. The sweep runs from 3 to 148 ns
+  // in steps of 0.73 ns, across every point of the crossing: the reset
+  // comes before the core executes the read (the read ends with ERROR),
+  // between the core's capture of the read data and the slave's load of it
+  // into ahb_hrdata (the held data has no reset, so the read ends with OKAY
+  // and the written value), and after the read has ended. Fabric registers
+  // are accessed back to back during the reset, and COINC_WIN is read again
+  // in the first fabric cycle in which the slave sees the core.
   task automatic reset_traffic(input int pass);
     logic [31:0] scratch_value;
     bit          last_was_status;
@@ -556,14 +555,25 @@ module tsu_cases_tb;
     expect_value("ahb_hrdata", ahb_hrdata, COINC_RESET, "read of COINC_WIN as the core leaves reset");
   endtask
 
+  localparam real SWEEP_FROM = 3.0;
+  localparam real SWEEP_TO   = 148.0;
+  localparam real SWEEP_STEP = 0.73;
+
   task automatic case_replay_ack();
-    real         delays [6] = '{9.0, 29.0, 49.0, 61.0, 129.0, 149.0};
+    real         delay;
     logic [31:0] value;
     bit          error;
     string       outcome;
+    int          reads_okay;
+    int          reads_error;
+    int          okay_in_window;
 
     start_up();
-    foreach (delays[i]) begin
+    reads_okay     = 0;
+    reads_error    = 0;
+    okay_in_window = 0;
+    for (int i = 0; SWEEP_FROM + i * SWEEP_STEP <= SWEEP_TO; i++) begin
+      delay = SWEEP_FROM + i * SWEEP_STEP;
       write_register(A_COINC_WIN, 32'h0000_0500);
       expect_read(A_COINC_WIN, 32'h0000_0500, "COINC_WIN as written");
 
@@ -571,7 +581,7 @@ module tsu_cases_tb;
       @(posedge fab_clk);
       fab_sees_core = 0;
       fork
-        core_reset_pulse(delays[i], 248.0);
+        core_reset_pulse(delay, 248.0);
       join_none
       #1ns;
       drive_address(0, A_COINC_WIN);
@@ -584,16 +594,28 @@ module tsu_cases_tb;
       end
       error = ahb_hresp;
       value = ahb_hrdata;
-      if (!error)
+      if (error) begin
+        reads_error++;
+      end else begin
+        reads_okay++;
+        if (delay >= 64.0 && delay <= 120.0)
+          okay_in_window++;
         expect_value("ahb_hrdata", value, 32'h0000_0500, "read of COINC_WIN ahead of the core reset");
+      end
 
       reset_traffic(i);
       expect_read(A_FAB_STATUS, 32'd1, "FAB_STATUS after the core reset");
       expect_read(A_COINC_WIN, COINC_RESET, "COINC_WIN after the core reset");
       outcome = error ? "ERROR" : "OKAY";
-      $display("%0.3f ns replay_ack: reset %0.0f ns after the address phase, read %s",
-               now_ns(), delays[i], outcome);
+      $display("%0.3f ns replay_ack: reset %0.2f ns after the address phase, read %s",
+               now_ns(), delay, outcome);
     end
+    $display("%0.3f ns replay_ack: %0d reads OKAY with 0x00000500 (%0d of them with the reset 64 to 120 ns after the address phase), %0d reads ERROR",
+             now_ns(), reads_okay, okay_in_window, reads_error);
+    // The sweep must reach both ends of the crossing and the window between
+    // capture and load.
+    if (reads_error == 0 || okay_in_window == 0)
+      report_error("the sweep did not reach both outcomes and the window between capture and load");
   endtask
 
   // ==========================================================================
@@ -696,8 +718,8 @@ module tsu_cases_tb;
 
     fork
       begin
-        #50us;
-        report_error("watchdog after 50 us");
+        #400us;
+        report_error("watchdog after 400 us");
       end
     join_none
 

@@ -55,8 +55,7 @@ ones (gatesim). The scan chains are stitched by location, and
 (2,182 and 2,183 flops) and of its ECO netlist; it fails on a cut chain
 (run r08). `scripts/reset_sim.sh` found no control output unknown after
 reset on r26's final netlist, and runs in CI on the synthesized netlist.
-The reference model differs from the specification in one window after
-a core reset (pending row `model_reset_window`). The open items, each
+The open items, each
 with its figure, are listed in `signoff/pending`.
 
 ## Release 1.0

@@ -40,7 +40,8 @@ r23    94da1c9  GDS, sign-off       -4.965    -1,400.5    -0.022  197,209    874
 r24    a398ad9  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843    1,259,530
 r25    8ebbe24  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874,843    1,259,530
 r26    b31814a  GDS, sign-off       -6.323    -1,164.9    -0.096  224,692    1,122,635  1,277,810
-r27    8e0e747  tree, global route  -4.198    -594.0      -0.070  206,579    --         --
+r27    8d5b72b  GDS, sign-off       -4.084    -825.0      -0.159  206,579    950,055    1,268,647
+r28    8d5b72b  global route        -4.401    -876.3      -0.066  217,631    --         --
 =====  =======  ==================  ========  ==========  ======  =========  =========  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -154,6 +155,19 @@ classes, and wrote the sixth version of ``runs/signoff.csv``.
 
 r27 took 8e0e747, whose floorplan keeps the outline fixed at RTL
 freeze, in a clean clone through the tree and the global route after it
-(record r26, section 5). Its timing is that of the global route's
-parasitics after the hold delay cells, as r20's, and its overflow that
-of the route after the tree.
+(record r26, section 5), and on through the detailed route and the GDS.
+The clone was then brought to 8d5b72b, which changes no flow input, and
+``make signoff RECORD=--record JOBS=4`` found every stage up to date and
+ran both sign-offs (record r27). Its row is read like r23's. Its base
+sign-off ended in SIGNOFF FAIL with 20 checks passing, on goals (only the
+pending row of the die goal, removed after the run) and the seven open
+classes, and wrote the seventh version of
+``runs/signoff.csv``. Both revisions' hand-off views were written from
+its layouts.
+
+r28 was a trial in a clean clone of 8d5b72b with the placement stage
+changed to build the reset and scan enable trees again after the
+timing-driven placement (record r27, section 6). It ran through the
+global route after the tree, and its row is read like r20's. It was worse
+than r27 in every figure and was not routed; the change was not
+committed.

@@ -13,12 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r26 (north up, `make signoff` from a clean clone of b31814a, the RTL with
-the four crossing faults mended): eight ring memories in two columns, the
-two header memories in the central band, the front ends along the west
-edge. Its route is not clean.
+r27 (north up; the flow of 8e0e747 from a clean clone, signed off at
+8d5b72b): eight ring memories in two columns, the two header memories
+in the central band, the front ends along the west edge. Its route is
+not clean.
 
-![Layout of run r26](runs/r26_layout.png)
+![Layout of run r27](runs/r27_layout.png)
 
 ## Targets and results
 
@@ -28,41 +28,42 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.541 ns, TNS -1.022 ns and hold +0.061 ns at the legal placement on the outline fixed at RTL freeze (r27). r26, whose outline grew with the netlist, gave -1.754 ns and -31.9 ns, led by recovery paths from the core's internal reset into the timebase; r25 gave -0.569 ns on the frozen netlist | 8e0e747, r27; b31814a, r26 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -6.913 ns at ss in func (sign-off, extracted), 1,307 of 43,823 endpoints, 1,619 ns in all, worst from `u_coinc.remote_time` into `u_coinc.local_pending`; recovery -1.868 ns in func and -1.087 ns in shift from the internal and port core resets into the timebase; on a route with 1,122,635 violations (record r26). r25: -4.786 ns, recovery met | b31814a, r26 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -3.428 ns at ss after routing (`ahb_haddr[9]` into the read data, sign-off, extracted; r25: -1.467 ns); no net_clk path among the failing ones | b31814a, r26 |
-| Hold | 50 ps at ss and ff | met at ss; -0.046 ns at tt and -0.027 ns at ff in func and shift, on 2 scan paths from the merge queue into the coincidence unit, after one delay cell on each hold miss of the global route. r25: -0.064 ns at ff on 33 paths | b31814a, r26 |
-| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 11.545 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +0.797 ns in the flow's timing, +0.195 ns at sign-off with derates; skew -1.252 ns), request address 26.939 ns, snapshot 17.881 ns, read data 26.605 ns (`make -f flow/flow.mk crossing_margin`, record r26) | b31814a, r26 |
-| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload` |
-| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency` |
-| Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis (97,906 on the frozen netlist of r25); the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 |
-| Starting utilization and die | 48%, die at most 5,290,000 um2 | r26 derived its outline from 48% of the grown netlist: 47.8%, die 1,880.70 x 2,813.44 um (5,291,242 um2), which fails sign-off's goals check by 0.02%. From 8e0e747 the outline is fixed at RTL freeze: 48.0% on the die of 1,879.78 x 2,810.72 um (5,283,540 um2) at the floorplan of r27 | b31814a, r26; 8e0e747, r27 |
-| Routing | no overflow, met1 to met4 | overflow 224,692 after the tree, 1,122,635 violations after one detailed-route iteration and, at sign-off, 155,208 shorts and 208,692 DRC markers (record r26). r25: 197,058, 874,843, 122,210 and 184,232. On the fixed outline of 8e0e747 the route after the tree overflowed by 206,579 (r27). 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | b31814a, r26; 8e0e747, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.35% (6.2 mV) on VDD at 272.9 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | b31814a, r26 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.838 ns from the pair results and -2.103 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r25: -1.657 and -1.959 ns | b31814a, r26 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r26's routed base, the patch applying to the mended RTL unchanged; equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and scan shift pass; the select loop misses by 3.291 to 3.899 ns on its route (-1.838 to -2.103 ns in the base), and the route, antenna, DRC, LVS, timing and electrical classes fail as in the base, with goals on the base's die: SIGNOFF FAIL with 21 checks passing (record r26) | b31814a, r26 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; goals fails on the die (5,291,242 um2, 0.02% over, fixed at 8e0e747 and not yet signed off), and routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 224,692 (record r26). Release 1.0 (r25) stood at SIGNOFF OPEN with 21 checks passing | b31814a, r26 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.541 ns, TNS -1.022 ns and hold +0.061 ns at the legal placement on the outline fixed at RTL freeze (record r26, section 5). r25 gave -0.569 ns on the frozen netlist | 8e0e747, r27 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.383 ns at ss in func (sign-off, extracted), 1,381 of 43,823 endpoints, 1,271 ns in all, worst from `u_coinc.local_time` into `u_regs.hdr_lost_pending`, on a route with 950,055 violations; recovery -1.022 ns in func and -1.669 ns in shift from the internal and port core resets into the timebase, through 11 buffers in series that the placer's repair strung on the reset; `scan_out[0]` -0.135 ns against its 12.0 ns bound, over an unbuffered net from the chain's last register (record r27). r25: -4.786 ns, recovery and bound met | 8d5b72b, r27 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.139 ns at ss after routing (`ahb_haddr[8]` into the read data, sign-off, extracted; r25: -1.467 ns); net_clk met (+5.141 ns) | 8d5b72b, r27 |
+| Hold | 50 ps at ss and ff | -0.118 ns at ss and -0.151 ns at tt on 2 and 3 scan paths from the merge queue into the coincidence unit, -0.100 ns at ff in func (14 paths) and -0.148 ns at ff in shift (70 paths, from `nt_cyc[7]`), after one delay cell on each hold miss of the global route. r25: -0.016 ns at ss in shift, -0.064 ns at tt and ff | 8d5b72b, r27 |
+| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 11.871 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +0.844 ns in the flow's timing, skew -0.973 ns), request address 27.101 ns, snapshot 18.418 ns, read data 19.249 ns (`make -f flow/flow.mk crossing_margin`, record r27) | 8d5b72b, r27 |
+| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; 8d5b72b, r27 |
+| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; 8d5b72b, r27 |
+| Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis (97,906 on the frozen netlist of r25); the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 and r27 |
+| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it. r26, whose outline grew with the netlist, came to 5,291,242 um2 | 8e0e747, r27 |
+| Routing | no overflow, met1 to met4 | overflow 206,579 after the tree, 950,055 violations after one detailed-route iteration and, at sign-off, 130,977 shorts and 188,284 DRC markers (record r27). r25: 197,058, 874,843, 122,210 and 184,232. 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | 8d5b72b, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD at 270.3 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 8d5b72b, r27 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.948 ns from the pair results and -2.161 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r25: -1.657 and -1.959 ns | 8d5b72b, r27 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r27's routed base; equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and scan shift pass; setup -4.510 ns (r25: -4.991 ns), and the select loop misses by 2.959 to 3.382 ns on its route (r25: 2.747 to 3.647 ns); the route, antenna, DRC, LVS, timing and electrical classes fail as in the base: SIGNOFF FAIL with 21 checks passing, goals failing only on its die row, which is removed since, so 22 pass as in r25 (record r27) | 8d5b72b, r27 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; goals failed only on the pending row of the die goal, which nothing failed under and which is removed since, so 21 pass as in r25 (SIGNOFF OPEN); routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 206,579 (record r27) | 8d5b72b, r27 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
-`signoff` pass on the mended RTL of b31814a, with one mutant surviving
-(`u_coinc.remote_ptr`, 30 of 30 and 19 of 20 caught; the specification,
-section 10, argues that it cannot be seen at the ports from a simulated
-start). The port cases of the four crossing faults run as an extra
-bench of both configurations. The bench also passed on r26's
-synthesized and final netlists from three random starts and from all
-ones (gatesim). The scan chains are stitched by location, and
-`scripts/scan_shift.sh` flushed all eight chains of r26's final netlist
-(2,182 and 2,183 flops) and of its ECO netlist; it fails on a cut chain
-(run r08). `scripts/reset_sim.sh` found no control output unknown after
-reset on r26's final netlist, and runs in CI on the synthesized netlist.
-The open items, each
+`signoff` pass on the mended RTL of b31814a with the reference model of
+8d5b72b, with one mutant surviving (`u_coinc.remote_ptr`, 30 of 30 and
+19 of 20 caught; the specification, section 10, argues that it cannot be
+seen at the ports from a simulated start). The port cases of the four
+crossing faults run as an extra bench of both sign-off configurations;
+`replay_ack` sweeps the core reset over every point of a read's
+crossing. The bench also passed on r27's synthesized and final netlists
+from three random starts and from all ones (gatesim). The scan chains
+are stitched by location, and `scripts/scan_shift.sh` flushed all eight
+chains of r27's final netlist (2,182 and 2,183 flops) and of its ECO
+netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh` found
+no control output unknown after reset on r27's final netlist, and runs
+in CI on the synthesized netlist. The open items, each
 with its figure, are listed in `signoff/pending`.
 
 ## Release 1.0
 
 Release 1.0 was made from r25, before the RTL change of b31814a (next
 section); its figures are given here, and the table above gives those of
-r26. It delivers both revisions, the base and the second stepping,
+r27. It delivers both revisions, the base and the second stepping,
 with their hand-off views. Neither is signed off: each stands in
 SIGNOFF OPEN, with every open class listed in `signoff/pending` with its
 figure and cause, and all of them follow from a global route that
@@ -127,8 +128,23 @@ which the coverage and mutant checks run; the locked bench passes its
 twelve runs on the mended RTL. The layout was run again from synthesis
 (r26), and both revisions were signed off again. The grown netlist
 moved the derived outline 0.02% over the die goal, so the outline is
-now fixed at RTL freeze (8e0e747), shown through the global route in
-r27. The full flow and sign-off of 8e0e747 have not been run.
+now fixed at RTL freeze (8e0e747).
+
+The reference model was then copied again from the lock at 8d5b72b: it
+clears the crossing toggles at clock edges and gives the held data no
+reset, as section 2 of the interface specification states and as the
+RTL already did. `replay_ack` now sweeps the core reset from 3 to
+148 ns after a read's address phase and fails with the model before
+(record r27).
+
+r27 is the layout of the mended RTL on the fixed outline, signed off in
+both revisions at 8d5b72b, and both revisions' hand-off views (`make`)
+are written from it. Against release 1.0 its core and fabric setup, its
+second stepping's setup and worst select-loop figure, the die and the
+LVS shorts are better. Its recovery into the timebase, the `scan_out[0]`
+bound, hold, port skew, clock slew, electrical faults, antenna, the
+overflow, shorts and DRC markers, and the base's merge-loop figures are
+worse (record r27, with the causes of the first two).
 
 ## RTL freeze
 
@@ -175,6 +191,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it, `make eco_handoff` writes its views) |
 | `scripts/request_crossing.sh RTL_DIR` | the AHB request crossing of an RTL folder, simulated with its delays |
 | `make -f flow/flow.mk crossing_margin CROSS_DB=...` | the margin of each toggle crossing's held data beyond its bound, with the clock skews |
+| `make -f flow/flow.mk gate_check GATE_DB=... GATE_SPEF=...` | the setup slack of each clock gate's enable at ss in func, with the given parasitics (sign-off's ss extraction by default) |
 | `make -f flow/flow.mk merge_loop MERGE_DB=...` | the worst setup slack of the merge unit's select loop from each group of its registers |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 

@@ -19,6 +19,7 @@ The flow is run from the repository root with GNU make.
     make -f flow/flow.mk check       # scripts/check_floorplan.tcl on the placed design
     make -f flow/flow.mk paths       # worst setup paths in the func mode, by unit and cause
     make -f flow/flow.mk cuts        # signal nets and vertical tracks across each macro row, and those nets by unit
+    make -f flow/flow.mk gate_check  # setup slack of each clock gate's enable at ss, with sign-off's ss parasitics
 
 A stage is rerun when the hash of its inputs changes (input database or
 netlist, its script, the settings file, `load.tcl`, `report.tcl` and the SDC

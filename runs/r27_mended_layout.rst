@@ -226,6 +226,17 @@ each channel's ``fe_rst_n``, with the gate between them placed where
 the chain had left it. After the repair of the placement that path led
 the recovery misses.
 
+A second variant kept r27's global placement and built the trees again
+at the start of the electrical repair (``3_2_resize``), with a root of
+at most 16 buffers, on the 22 nets whose buffers end in more than 200
+loads; it also repaired the nets of the scan stitch. After the repair
+the recovery read -0.899 ns into ``g_ch[7].u_fe``, against +1.238 ns
+in r27 at the same stage: the root nets from the core reset's gate and
+from each channel's reset gate to their top tree buffers cross the die,
+and ``repair_design`` strung 7 and 12 buffers along them. The variant
+was stopped there. A tree whose root stands at its driver, or a driver
+moved to its tree's root, is the next thing to try.
+
 7 Not run
 =========
 

@@ -8,6 +8,11 @@ source $::env(FLOW_DIR)/scripts/dont_use.tcl
 source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
 
 build_fanout_trees $block $::env(FANOUT_TREE_LIMIT)
+
+# The placer's repair strings the giant nets as chains: build their trees
+# again, with a top level of at most 16 buffers (reset_tree.tcl).
+source $::env(FLOW_DIR)/scripts/reset_tree.tcl
+rebuild_giant_trees $block $::env(FANOUT_TREE_LIMIT) 16
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4

@@ -431,6 +431,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
 
+# The stitch makes its nets after the electrical repair of 3_2_resize: in
+# r27 the net from the last register of chain 0 to the buffer of
+# scan_out[0] crossed the die unbuffered (854.8 fF, 11.9 ns of slew at ss).
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
 # The lockup latches stand on their launching flops until legalized.
 legalize
 check_placement

@@ -42,7 +42,7 @@ The stages are listed below with their scripts and databases.
 | Power grid | `pdn.tcl` | `2_6_pdn.odb` |
 | Global placement | `global_place.tcl` | `3_1_gpl.odb` |
 | Early global route | `global_route.tcl`, `fanout_tree.tcl` | `3_1_grt.odb` |
-| Fanout trees, electrical repair | `resize.tcl`, `fanout_tree.tcl` | `3_2_resize.odb` |
+| Fanout trees, reset trees, electrical repair | `resize.tcl`, `fanout_tree.tcl`, `reset_tree.tcl` | `3_2_resize.odb` |
 | Setup repair | `repair_timing.tcl` | `3_3_timing.odb` |
 | Detailed placement, electrical repair on the legal placement | `detail_place.tcl` | `3_4_dpl.odb` |
 | Scan chains, by location | `scan_stitch.tcl` | `3_5_scan.odb`, `3_5_scan.chains` |
@@ -265,6 +265,30 @@ timed as in the final design.
 `fanout_tree.tcl` gives every net with more than 200 loads (`scan_en`,
 `core_rst_int_n`) a placed buffer tree, and `tsu_flow.sdc` bounds the
 fanout to 24, so that the remaining wide nets are split first.
+
+The timing-driven placement runs its own `repair_design`, which takes
+those trees out again and buffers the nets as chains: in r27 the core
+reset reached the timebase through 11 buffers in series, each driving 12
+to 24 loads and the next, 10.7 ns at ss, and recovery failed by 1.022 ns
+after routing. `reset_tree.tcl`, at the start of `resize.tcl`, removes
+every buffer below a net whose buffer cone ends in more than 200 loads,
+most of them reset or scan-enable pins, and builds the tree again on the
+placed loads: levels of buf_8 in tiles of 50, 200 and 800 um, at most 24
+loads each, up to a top level of at most 16, and one buf_16 root at its
+centre. Gate loads (the channels' reset gates) hang on the root and skip
+the levels, and a driver that is a gate moves beside its root, with the
+placer's buffers on its inputs removed, so that `repair_design` buffers
+the long wires as lines of one load. Nets are taken smallest first, so
+that each channel's reset gate has its place before the core reset's
+tree is built. On r27's placement the worst recovery path with ideal
+clocks went from +1.238 ns (the chain) to +3.371 ns, and after the tree
+from +0.807 to +2.553 ns (run r30).
+
+`scan_stitch.tcl` makes its nets after that repair, so it runs
+`repair_design` once more: in r27 the net from chain 0's last register to
+the buffer of `scan_out[0]` crossed the die unbuffered (854.8 fF, 11.9 ns
+of slew at ss). On r30 the second repair buffered 96 nets with 328
+buffers.
 
 Under `scan_clk` the register tree of `core_clk` lands about 5 ns after
 the network and fabric trees (8.9 ns against 3.8 ns at the slow corner in

@@ -42,6 +42,7 @@ r25    8ebbe24  GDS, sign-off       -4.402    -1,275.0    -0.074  197,058    874
 r26    b31814a  GDS, sign-off       -6.323    -1,164.9    -0.096  224,692    1,122,635  1,277,810
 r27    8d5b72b  GDS, sign-off       -4.084    -825.0      -0.159  206,579    950,055    1,268,647
 r28    8d5b72b  global route        -4.401    -876.3      -0.066  217,631    --         --
+r30    3be149f  GDS, sign-off       -3.113    -761.4      -0.102  196,067    883,486    1,299,382
 =====  =======  ==================  ========  ==========  ======  =========  =========  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -171,3 +172,14 @@ timing-driven placement (record r27, section 6). It ran through the
 global route after the tree, and its row is read like r20's. It was worse
 than r27 in every figure and was not routed; the change was not
 committed.
+
+r30 is a clone of main whose stage databases up to the global placement
+are r27's; at 3be149f those stages have the same inputs, and the stamps
+hash their contents. ``3_2_resize`` then built the reset and scan-enable
+trees again with ``reset_tree.tcl``, and the flow ran on through the
+GDS; ``make signoff RECORD=--record JOBS=4`` at 3be149f ran both
+sign-offs (record r30). Its row is read like r23's. Both sign-offs ended
+in SIGNOFF OPEN, with 21 and 22 checks passing as in r25, and the base's
+wrote the eighth version of ``runs/signoff.csv``. Both revisions'
+hand-off views were written from its layouts. r29, the second variant
+of record r27, section 6, stopped at ``3_3_timing`` and has no row.

@@ -3,34 +3,34 @@ tsu,bench_merge_events_per_cycle,1
 tsu,bench_merge_events_per_cycle_all_channels,1
 tsu,bench_merge_events_per_cycle_one_channel,1
 tsu,bench_sample_to_merge_cycles,10
-tsu,cell_area_um2,1.26865e+06
+tsu,cell_area_um2,1.29938e+06
 tsu,core_area_um2,5.18378e+06
 tsu,die_area_um2,5.28354e+06
 tsu,excepted_endpoints,15520
 tsu,exceptions,22
-tsu,hold_slack_ns,-0.151492
+tsu,hold_slack_ns,-0.066509
 tsu,max_delays_ns,12
 tsu,period_ns,12
-tsu,power_mw,270.348
-tsu,setup_slack_ns,-4.38294
+tsu,power_mw,270.615
+tsu,setup_slack_ns,-3.6929
 tsu,synth_cells,98353
 tsu,timed_endpoints,118295
-tsu,wire_length_um,9.95217e+06
+tsu,wire_length_um,9.81675e+06
 tsu_eco,bench_merge_events_per_cycle,1
 tsu_eco,bench_merge_events_per_cycle_all_channels,1
 tsu_eco,bench_merge_events_per_cycle_one_channel,1
 tsu_eco,bench_sample_to_merge_cycles,10
-tsu_eco,cell_area_um2,1.26962e+06
+tsu_eco,cell_area_um2,1.30037e+06
 tsu_eco,core_area_um2,5.18378e+06
 tsu_eco,die_area_um2,5.28354e+06
 tsu_eco,eco_cells_changed,144
 tsu_eco,excepted_endpoints,15534
 tsu_eco,exceptions,22
-tsu_eco,hold_slack_ns,-0.152606
+tsu_eco,hold_slack_ns,-0.066916
 tsu_eco,max_delays_ns,12
 tsu_eco,period_ns,12
-tsu_eco,power_mw,270.347
-tsu_eco,setup_slack_ns,-4.5098
+tsu_eco,power_mw,270.601
+tsu_eco,setup_slack_ns,-3.89345
 tsu_eco,synth_cells,98634
 tsu_eco,timed_endpoints,118344
-tsu_eco,wire_length_um,9.95602e+06
+tsu_eco,wire_length_um,9.81805e+06

@@ -13,12 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r27 (north up; the flow of 8e0e747 from a clean clone, signed off at
-8d5b72b): eight ring memories in two columns, the two header memories
+r30 (north up; the flow of 3be149f on r27's global placement, signed off
+at 3be149f): eight ring memories in two columns, the two header memories
 in the central band, the front ends along the west edge. Its route is
 not clean.
 
-![Layout of run r27](runs/r27_layout.png)
+![Layout of run r30](runs/r30_layout.png)
 
 ## Targets and results
 
@@ -28,20 +28,20 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.541 ns, TNS -1.022 ns and hold +0.061 ns at the legal placement on the outline fixed at RTL freeze (record r26, section 5). r25 gave -0.569 ns on the frozen netlist | 8e0e747, r27 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.383 ns at ss in func (sign-off, extracted), 1,381 of 43,823 endpoints, 1,271 ns in all, worst from `u_coinc.local_time` into `u_regs.hdr_lost_pending`, on a route with 950,055 violations; recovery -1.022 ns in func and -1.669 ns in shift from the internal and port core resets into the timebase, through 11 buffers in series that the placer's repair strung on the reset; `scan_out[0]` -0.135 ns against its 12.0 ns bound, over an unbuffered net from the chain's last register (record r27). r25: -4.786 ns, recovery and bound met | 8d5b72b, r27 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.139 ns at ss after routing (`ahb_haddr[8]` into the read data, sign-off, extracted; r25: -1.467 ns); net_clk met (+5.141 ns) | 8d5b72b, r27 |
-| Hold | 50 ps at ss and ff | -0.118 ns at ss and -0.151 ns at tt on 2 and 3 scan paths from the merge queue into the coincidence unit, -0.100 ns at ff in func (14 paths) and -0.148 ns at ff in shift (70 paths, from `nt_cyc[7]`), after one delay cell on each hold miss of the global route. r25: -0.016 ns at ss in shift, -0.064 ns at tt and ff | 8d5b72b, r27 |
-| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 11.871 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +0.844 ns in the flow's timing, skew -0.973 ns), request address 27.101 ns, snapshot 18.418 ns, read data 19.249 ns (`make -f flow/flow.mk crossing_margin`, record r27) | 8d5b72b, r27 |
-| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; 8d5b72b, r27 |
-| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; 8d5b72b, r27 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.602 ns, TNS -2.844 ns and hold +0.066 ns at the legal placement with the reset trees built again, 2 ps beyond the target; r27 gave -0.541 ns on the same global placement, r25 -0.569 ns on the frozen netlist (record r30, section 2) | 3be149f, r30 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -3.693 ns at ss in func (sign-off, extracted), 1,644 of 43,823 endpoints, 1,392 ns in all, worst from `u_coinc.link_time` into `u_regs.hdr_lost_pending`, on a route with 883,486 violations; recovery met (+0.818 ns in func, +0.724 ns in shift) and the `scan_out[0]` bound met (record r30). r25: -4.786 ns | 3be149f, r30 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk met (+0.066 ns at ss after routing, `ahb_haddr[8]` into the read data, sign-off, extracted; r25: -1.467 ns); net_clk met (+5.129 ns) | 3be149f, r30 |
+| Hold | 50 ps at ss and ff | met at ss; -0.065 ns at tt on 4 scan paths from the merge queue into the coincidence unit, and -0.067 ns at ff in func (15 paths) and in shift (55 paths, from `g_ch[0].u_fe.ev[10]` into the merge), after one delay cell on each hold miss of the global route. r25: -0.016 ns at ss in shift, -0.064 ns at tt and ff | 3be149f, r30 |
+| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 12.113 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +1.097 ns in the flow's timing, skew -0.984 ns), request address 27.052 ns, snapshot 18.425 ns, read data 27.264 ns (`make -f flow/flow.mk crossing_margin`, record r30) | 3be149f, r30 |
+| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; 3be149f, r30 |
+| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; 3be149f, r30 |
 | Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis (97,906 on the frozen netlist of r25); the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 and r27 |
-| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it. r26, whose outline grew with the netlist, came to 5,291,242 um2 | 8e0e747, r27 |
-| Routing | no overflow, met1 to met4 | overflow 206,579 after the tree, 950,055 violations after one detailed-route iteration and, at sign-off, 130,977 shorts and 188,284 DRC markers (record r27). r25: 197,058, 874,843, 122,210 and 184,232. 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | 8d5b72b, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.1 mV) on VDD at 270.3 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 8d5b72b, r27 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -1.948 ns from the pair results and -2.161 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r25: -1.657 and -1.959 ns | 8d5b72b, r27 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r27's routed base; equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and scan shift pass; setup -4.510 ns (r25: -4.991 ns), and the select loop misses by 2.959 to 3.382 ns on its route (r25: 2.747 to 3.647 ns); the route, antenna, DRC, LVS, timing and electrical classes fail as in the base: SIGNOFF FAIL with 21 checks passing, goals failing only on its die row, which is removed since, so 22 pass as in r25 (record r27) | 8d5b72b, r27 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; goals failed only on the pending row of the die goal, which nothing failed under and which is removed since, so 21 pass as in r25 (SIGNOFF OPEN); routing, antenna, drc, lvs, slack, clocks and electrical fail under their pending rows, all after a route that overflowed by 206,579 (record r27) | 8d5b72b, r27 |
+| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it. r26, whose outline grew with the netlist, came to 5,291,242 um2 | 8e0e747, r27 and r30 |
+| Routing | no overflow, met1 to met4 | overflow 196,067 after the tree, 883,486 violations after one detailed-route iteration and, at sign-off, 123,152 shorts and 172,380 DRC markers (record r30). r25: 197,058, 874,843, 122,210 and 184,232; r27: 206,579, 950,055, 130,977 and 188,284. 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | 3be149f, r30; 8d5b72b, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.15 mV) on VDD at 270.6 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 3be149f, r30 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -2.445 ns from the pair results and -2.395 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r25: -1.657 and -1.959 ns, r27: -1.948 and -2.161 ns | 3be149f, r30 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r30's routed base; equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and scan shift pass; setup -3.893 ns (r25: -4.991 ns), recovery met, and the select loop misses by 2.914 to 3.347 ns on its route (r25: 2.747 to 3.647 ns); the route, antenna, DRC, LVS, timing and electrical classes are open as in the base: SIGNOFF OPEN with 22 checks passing, as in r25 (record r30) | 3be149f, r30 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, as in r25; routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all after a route that overflowed by 196,067 (record r30) | 3be149f, r30 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass on the mended RTL of b31814a with the reference model of
@@ -50,12 +50,12 @@ The bench, coverage (90% of lines and branches) and mutant checks of
 seen at the ports from a simulated start). The port cases of the four
 crossing faults run as an extra bench of both sign-off configurations;
 `replay_ack` sweeps the core reset over every point of a read's
-crossing. The bench also passed on r27's synthesized and final netlists
+crossing. The bench also passed on r30's synthesized and final netlists
 from three random starts and from all ones (gatesim). The scan chains
 are stitched by location, and `scripts/scan_shift.sh` flushed all eight
-chains of r27's final netlist (2,182 and 2,183 flops) and of its ECO
+chains of r30's final netlist (2,182 and 2,183 flops) and of its ECO
 netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh` found
-no control output unknown after reset on r27's final netlist, and runs
+no control output unknown after reset on r30's final netlist, and runs
 in CI on the synthesized netlist. The open items, each
 with its figure, are listed in `signoff/pending`.
 
@@ -63,7 +63,7 @@ with its figure, are listed in `signoff/pending`.
 
 Release 1.0 was made from r25, before the RTL change of b31814a (next
 section); its figures are given here, and the table above gives those of
-r27. It delivers both revisions, the base and the second stepping,
+r30. It delivers both revisions, the base and the second stepping,
 with their hand-off views. Neither is signed off: each stands in
 SIGNOFF OPEN, with every open class listed in `signoff/pending` with its
 figure and cause, and all of them follow from a global route that
@@ -138,13 +138,24 @@ RTL already did. `replay_ack` now sweeps the core reset from 3 to
 (record r27).
 
 r27 is the layout of the mended RTL on the fixed outline, signed off in
-both revisions at 8d5b72b, and both revisions' hand-off views (`make`)
-are written from it. Against release 1.0 its core and fabric setup, its
+both revisions at 8d5b72b. Against release 1.0 its core and fabric setup, its
 second stepping's setup and worst select-loop figure, the die and the
 LVS shorts are better. Its recovery into the timebase, the `scan_out[0]`
 bound, hold, port skew, clock slew, electrical faults, antenna, the
 overflow, shorts and DRC markers, and the base's merge-loop figures are
 worse (record r27, with the causes of the first two).
+
+r30 builds the reset and scan-enable trees again after the placer's
+repair (`reset_tree.tcl`) and repairs the stitched scan nets, on r27's
+global placement, and is signed off in both revisions at 3be149f; both
+revisions' hand-off views (`make`) are written from it. Against release 1.0 its
+core and fabric setup, recovery, hold at ss, electrical faults,
+overflow and DRC markers, and its second stepping's setup, recovery,
+worst select-loop figure, shorts and DRC markers are better; the die
+and the `scan_out[0]` bound are as good. Its merge-loop figures, the
+routing shorts (0.8% more), hold at tt and ff (by 1 and 3 ps), the port
+skews, the clock slew, the antenna nets, the LVS shorts and the cell
+area are worse (record r30).
 
 ## RTL freeze
 

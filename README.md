@@ -206,7 +206,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make -f flow/flow.mk merge_loop MERGE_DB=...` | the worst setup slack of the merge unit's select loop from each group of its registers |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 
-`.ci/run` took 10 min 27 s at 2f68bf0 on idle cores, 11 min 1 s at 8e0e747 with a layout run beside it (14 checks, the request crossing case and its bad input among them), 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
+`.ci/run` took 11 min 47 s at fb83223 and 10 min 27 s at 2f68bf0 on idle cores, 11 min 1 s at 8e0e747 with a layout run beside it (14 checks, the request crossing case and its bad input among them), 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
 through global placement took 5 min 30 s, and the function checks of
 `signoff` (lock, design, bench, coverage, mutants) ran beside it in 2 min
 40 s. The early sign-off took 1 min 19 s, the ECO bench 1 min 35 s and its

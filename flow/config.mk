@@ -157,16 +157,15 @@ export GRT_ITERATIONS   = 10
 # add. repair_design in incremental routing had not ended its first pass
 # after 25 minutes on r22's route, and setup repair cannot converge while
 # the route overflows (route_overflow in signoff/pending), so both are left
-# out. Antenna diodes and further detailed-route iterations wait for a route
-# without overflow: the first iteration took 33 min on 14 threads in r22.
+# out. Further detailed-route iterations are left out too: the first
+# iteration took 33 min on 14 threads in r22. Antenna repair runs after the
+# global route and once more after the detailed route (antenna.tcl).
 export GRT_REPAIR  = hold
-export GRT_ANTENNA = 0
 
 # ----------------------------------------------------------------------------
 # Detailed route and finishing
 # ----------------------------------------------------------------------------
 export DROUTE_END_ITER      = 0
-export DROUTE_ANTENNA_ROUND = 0
 export ROUTE_CORES          = 14
 export FILL_CELLS      = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 

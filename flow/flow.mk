@@ -111,12 +111,12 @@ $(eval $(call stage,4_grt,$(RESULTS)/3_4_dpl.odb,global_route,$(OPENROAD_GUI),$(
 $(eval $(call stage,3_5_scan,$(RESULTS)/3_4_dpl.odb,scan_stitch,,$(FLOW_DIR)/scripts/dont_use.tcl))
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_5_scan.odb,cts,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
 $(eval $(call stage,4_2_shift,$(RESULTS)/4_1_cts.odb,shift_hold,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
-$(eval $(call stage,5_1_grt,$(RESULTS)/4_2_shift.odb,route_global,,$(FLOW_DIR)/scripts/dont_use.tcl))
+$(eval $(call stage,5_1_grt,$(RESULTS)/4_2_shift.odb,route_global,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/antenna.tcl))
 # Detailed routing may take more threads than the other stages; its result
 # does not depend on their number.
 ROUTE_CORES ?= $(NUM_CORES)
 OPENROAD_ROUTE := NUM_CORES=$(ROUTE_CORES) openroad -no_init -threads $(ROUTE_CORES) -exit
-$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,route_detail,$(OPENROAD_ROUTE)))
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,route_detail,$(OPENROAD_ROUTE),$(FLOW_DIR)/scripts/antenna.tcl))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final))
 
 # ============================================================================

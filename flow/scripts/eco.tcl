@@ -307,29 +307,18 @@ if {$routed} {
     -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
 
-  # Rerouted long nets can break the antenna rule again. repair_antennas
-  # works on every net, so on a base with antenna faults of its own it
-  # would rework the base (11,805 diodes on r22's base), and only the
-  # touched nets are then checked.
-  if {$base_antenna_nets == 0} {
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-      repair_antennas -iterations 3 -ratio_margin 30
-      detailed_route \
-        -output_drc $::env(REPORTS)/${stage}_drc.rpt \
-        -output_maze $::env(LOGS)/${stage}_maze.log \
-        -droute_end_iter $::env(DROUTE_END_ITER) \
-        -verbose 1
-    }
-  } else {
-    set failing {}
-    foreach name [dict keys $touched] {
-      if {[$block findNet $name] ne "NULL" && [check_antennas -net $name]} {
-        lappend failing $name
-      }
-    }
-    puts "eco: the base breaks the antenna rule on $base_antenna_nets nets, so no antenna repair ran;\
-          [llength $failing] of [dict size $touched] touched nets break it: [lrange $failing 0 9]"
+  # Rerouted long nets can break the antenna rule again, and the base may
+  # keep faults of its own (antenna.tcl).
+  source $::env(FLOW_DIR)/scripts/antenna.tcl
+  for {set round 0} {$round < 2 && [repair_antennas_held 3] > 0} {incr round} {
+    detailed_route \
+      -output_drc $::env(REPORTS)/${stage}_drc.rpt \
+      -output_maze $::env(LOGS)/${stage}_maze.log \
+      -droute_end_iter $::env(DROUTE_END_ITER) \
+      -verbose 1
   }
+  puts "eco: the base broke the antenna rule on $base_antenna_nets nets, and\
+        [check_antennas] break it after $round rounds of repair"
   check_antennas -report_file $::env(REPORTS)/${stage}_antennas.rpt
 
   filler_placement $::env(FILL_CELLS)

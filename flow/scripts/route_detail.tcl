@@ -21,8 +21,10 @@ detailed_route \
   -verbose 1
 
 # One more round where the router's own check still finds antennas
-if {$::env(DROUTE_ANTENNA_ROUND) && [check_antennas]} {
-  repair_antennas -iterations 3 -ratio_margin 30
+# (antenna.tcl). A trial pass may set DROUTE_ANTENNA_ROUND to 0.
+source $::env(FLOW_DIR)/scripts/antenna.tcl
+if {(![info exists ::env(DROUTE_ANTENNA_ROUND)] || $::env(DROUTE_ANTENNA_ROUND))
+    && [repair_antennas_held 3] > 0} {
   detailed_route \
     -output_drc $::env(REPORTS)/${stage}_drc.rpt \
     -output_maze $::env(LOGS)/${stage}_maze.log \

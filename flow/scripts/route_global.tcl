@@ -89,10 +89,10 @@ if {[llength $repairs] > 0} {
 # ============================================================================
 # Antennas
 # ============================================================================
-# A first pass that only has to reach the GDS may set GRT_ANTENNA to 0,
-# because the reroute after thousands of diodes takes hours.
+# Jumpers and diodes (antenna.tcl). A trial pass may set GRT_ANTENNA to 0.
 if {![info exists ::env(GRT_ANTENNA)] || $::env(GRT_ANTENNA)} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  source $::env(FLOW_DIR)/scripts/antenna.tcl
+  repair_antennas_held 5
 }
 check_placement -verbose
 

@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 PLACED_ODB := $(abspath build/flow/results/3_1_gpl.odb)
 
-.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff signoff_eco sources reset scan_bad clean \
+.PHONY: all test function views synth floorplan place grt scan cts route final gds handoff early floorcheck signoff signoff_eco sources reset scan_bad antenna_gds clean \
         eco eco_bench eco_bench_base eco_count eco_count_bad eco_scan eco_signoff eco_handoff
 
 all: handoff eco_handoff
@@ -94,6 +94,24 @@ sources:
 
 reset:
 	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim
+
+# ----------------------------------------------------------------------------
+# Antenna ratios on the GDS
+# ----------------------------------------------------------------------------
+# Magic measures both revisions' GDS, so the metal and gates inside the
+# SRAMs count, which check_antennas sees only through the LEF. Each run takes
+# hours on one core, so the two run side by side, outside make signoff.
+ANTENNA_MINUTES ?= 480
+
+antenna_gds:
+	mkdir -p build/antenna_gds
+	status=0; \
+	scripts/antenna_gds.sh build/flow/results/6_final.gds tsu build/antenna_gds/tsu $(ANTENNA_MINUTES) \
+	  >build/antenna_gds/tsu.log 2>&1 & base=$$!; \
+	scripts/antenna_gds.sh build/eco/results/6_eco.gds tsu build/antenna_gds/tsu_eco $(ANTENNA_MINUTES) || status=1; \
+	wait $$base || status=1; \
+	cat build/antenna_gds/tsu.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Second stepping

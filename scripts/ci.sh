@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-for tool in signoff verilator yosys openroad sta iverilog python3 make; do
+for tool in signoff verilator yosys openroad sta iverilog magic python3 make; do
   if ! command -v "$tool" >/dev/null; then
     echo "ci: missing tool $tool"
     echo "0 passed, 1 failed"
@@ -123,6 +123,17 @@ step eco_bench make --no-print-directory -f flow/eco.mk eco_bench ECO_BUILD=$PWD
 step eco_bench_base make --no-print-directory -f flow/eco.mk eco_bench_base ECO_BUILD=$PWD/build/ci/eco NUM_CORES=4
 step eco_count_bad_input refuses "FAIL eco_count: .*unparsed placement" \
   python3 scripts/eco_count.py tests/cases/eco_count_bad.def tests/cases/eco_count_bad.def
+
+# antenna ratios on a GDS, on generated layouts that pass and fail
+antenna=build/ci/antenna
+mkdir -p $antenna
+step antenna_cases "${PYTHON_EXE:-python3}" tests/cases/antenna_bad.py $antenna/antenna.gds
+step antenna_gds_good scripts/antenna_gds.sh $antenna/antenna.gds antenna_good $antenna/good 10
+step antenna_gds_driven scripts/antenna_gds.sh $antenna/antenna.gds antenna_driven_m1 $antenna/driven_m1 10
+step antenna_gds_bad_input refuses "FAIL 1 antenna violations in antenna_bad" \
+  scripts/antenna_gds.sh $antenna/antenna.gds antenna_bad $antenna/bad 10
+step antenna_gds_bad_join refuses "FAIL 1 antenna violations in antenna_driven_m2" \
+  scripts/antenna_gds.sh $antenna/antenna.gds antenna_driven_m2 $antenna/driven_m2 10
 
 if ((failed)); then
   echo "ci: failed: ${failures[*]}"

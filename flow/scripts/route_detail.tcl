@@ -21,8 +21,11 @@ detailed_route \
   -verbose 1
 
 # One more round where the router's own check still finds antennas
-# (antenna.tcl). A trial pass may set DROUTE_ANTENNA_ROUND to 0.
+# (antenna.tcl). A trial pass may set DROUTE_ANTENNA_ROUND to 0. The tie
+# cells' padding is set as in every placement stage, or a diode can land
+# against a conb_1.
 source $::env(FLOW_DIR)/scripts/antenna.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {(![info exists ::env(DROUTE_ANTENNA_ROUND)] || $::env(DROUTE_ANTENNA_ROUND))
     && [repair_antennas_held 3] > 0} {
   detailed_route \

@@ -48,8 +48,8 @@ The stages are listed below with their scripts and databases.
 | Scan chains, by location | `scan_stitch.tcl` | `3_5_scan.odb`, `3_5_scan.chains` |
 | Clock trees, SRAM clock pins, test clock feed, setup and hold repair | `cts.tcl` | `4_1_cts.odb` |
 | Hold repair in the scan shift mode | `shift_hold.tcl` | `4_2_shift.odb` |
-| Global route, repair on routed wires, antennas | `route_global.tcl` | `5_1_grt.odb` |
-| Detailed route | `route_detail.tcl` | `5_2_route.odb` |
+| Global route, repair on routed wires, antennas | `route_global.tcl`, `antenna.tcl` | `5_1_grt.odb` |
+| Detailed route, one more antenna round | `route_detail.tcl`, `antenna.tcl` | `5_2_route.odb` |
 | Fillers, supply hookup, DEF, netlist, extraction | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef` |
 | GDS (KLayout) | `def2stream.py` of ORFS | `6_final.gds` |
 | Hand-off views, one corner a session | `handoff.tcl` | `handoff/tsu.lef`, `tsu_slow.lib`, `tsu_fast.lib`, with copies of the GDS, netlist, SPEF and mode SDCs |
@@ -349,16 +349,25 @@ iteration takes one to two minutes at this size, and every overflow figure
 in this file was taken with the same cap.
 
 After the clock tree, `route_global.tcl` runs the repairs that
-`GRT_REPAIR` lists (design, setup, hold) on the routed wires, and inserts
-antenna diodes when `GRT_ANTENNA` is 1. Only hold repair runs at present.
+`GRT_REPAIR` lists (design, setup, hold) on the routed wires. Only hold
+repair runs at present.
 Setup repair and further router iterations do not converge while the
 global route overflows, and `repair_design` in incremental routing had not
 finished its first pass after 25 minutes on r22's route. `repair_timing
 -hold` had not either after 20 minutes, so each endpoint that misses the
 hold margin gets one dlygate4sd1_1 ahead of it, where its setup slack is
-at least 2 ns. On r22's route 168 endpoints missed, by -0.124 ns at worst. In r07 the
-reroute after 6,955 diodes did not end in 100 minutes, so `GRT_ANTENNA`
-and `DROUTE_END_ITER` are 0.
+at least 2 ns. On r22's route 168 endpoints missed, by -0.124 ns at worst.
+
+Antenna repair (`antenna.tcl`) follows, with jumpers and diodes, a 30%
+ratio margin and five iterations. Every placed cell is locked while it
+runs, so only the diodes are legalized, and its incremental route may leave
+congestion, as the stage's route does. After the detailed route, one more
+round of three iterations runs where `check_antennas` still finds nets, and
+the router runs again. The ECO stage does the same, up to two rounds. The
+SRAM LEF copies give every macro input a gate area, so nets into the macros
+are repaired like any other. `GRT_ANTENNA=0` or `DROUTE_ANTENNA_ROUND=0` on
+the command line leaves a round out in a trial, though the stage stamps do
+not record it.
 
 `DROUTE_END_ITER` is the last detailed-route iteration, counted from 0. In
 r17 the first iteration took 1 hour 30 minutes on 12 threads and left

@@ -158,7 +158,7 @@ $(ECO_RESULTS)/edits.tsv: $(ECO_RESULTS)/base.tsv $(ECO_FLOW)/results/1_synth.v 
 # ============================================================================
 # Place, route and finish
 # ============================================================================
-$(ECO_ODB): $(ECO_RESULTS)/edits.tsv $(BASE_ODB) $(BASE_CHAINS) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/antenna.tcl
+$(ECO_ODB): $(ECO_RESULTS)/edits.tsv $(BASE_ODB) $(BASE_CHAINS) $(FLOW_DIR)/scripts/eco.tcl
 	mkdir -p $(ECO_REPORTS)
 	STAGE_IN=$(BASE_ODB) STAGE_OUT=$@ ECO_EDITS=$< ECO_CHAINS_IN=$(BASE_CHAINS) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log

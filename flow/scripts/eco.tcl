@@ -308,17 +308,19 @@ if {$routed} {
     -verbose 1
 
   # Rerouted long nets can break the antenna rule again, and the base may
-  # keep faults of its own (antenna.tcl).
-  source $::env(FLOW_DIR)/scripts/antenna.tcl
-  for {set round 0} {$round < 2 && [repair_antennas_held 3] > 0} {incr round} {
+  # keep faults of its own. The repair here uses jumpers only, because
+  # each diode is a changed cell and the ECO may change at most 300.
+  set antenna_before [check_antennas]
+  if {$antenna_before} {
+    repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion -jumper_only
     detailed_route \
       -output_drc $::env(REPORTS)/${stage}_drc.rpt \
       -output_maze $::env(LOGS)/${stage}_maze.log \
       -droute_end_iter $::env(DROUTE_END_ITER) \
       -verbose 1
   }
-  puts "eco: the base broke the antenna rule on $base_antenna_nets nets, and\
-        [check_antennas] break it after $round rounds of repair"
+  puts "eco: the base broke the antenna rule on $base_antenna_nets nets, $antenna_before\
+        after the ECO's route and [check_antennas] after one round of jumpers"
   check_antennas -report_file $::env(REPORTS)/${stage}_antennas.rpt
 
   filler_placement $::env(FILL_CELLS)

@@ -363,7 +363,8 @@ ratio margin and five iterations. Every placed cell is locked while it
 runs, so only the diodes are legalized, and its incremental route may leave
 congestion, as the stage's route does. After the detailed route, one more
 round of three iterations runs where `check_antennas` still finds nets, and
-the router runs again. The ECO stage does the same, up to two rounds. The
+the router runs again. The ECO stage runs one round of jumpers only,
+since every diode counts as a changed cell of the ECO. The
 SRAM LEF copies give every macro input a gate area, so nets into the macros
 are repaired like any other. `GRT_ANTENNA=0` or `DROUTE_ANTENNA_ROUND=0` on
 the command line leaves a round out in a trial, though the stage stamps do

@@ -271,11 +271,11 @@ and ``set_load`` lines, so the ports are characterized with ideal
 transitions and no load, and the top applies its own drivers and loads.
 Clocks are propagated, so the arcs include the block's clock trees. Both
 corners use the same extraction.
-In the base's views of run r30 the 1,357 ``cell_rise`` values of the
-fast model average 2.59 ns (at most 4.51 ns), against 6.93 ns (at most
-12.56 ns) in the slow model, so each model carries its own corner's
+In the base's views of run r31 the 1,357 ``cell_rise`` values of the
+fast model average 2.62 ns (at most 4.53 ns), against 7.00 ns (at most
+12.61 ns) in the slow model, so each model carries its own corner's
 delays. The second stepping's models average the same, with maxima of
-4.51 and 12.55 ns. The
+4.54 and 12.63 ns. The
 models were not read back into a top-level timing run.
 
 The kit gives the SRAMs a typical view only (TT, 1.8 V, 25 C), and both
@@ -326,9 +326,9 @@ by taking the views from one folder or the other, and nothing else in the
 top changes. The second stepping is an ECO of at most 300 cells on the
 base's routed database.
 
-The second stepping was applied to the routed base of run r30 with 144
+The second stepping was applied to the routed base of run r31 with 144
 new cells, and it is equivalent to its patched RTL. Both revisions'
-views are written from layouts that are not signed off (run r30), so
+views are written from layouts that are not signed off (run r31), so
 neither is yet fit for integration. In particular the merge unit's
-select path misses the period in both, by 2.45 ns in the base and
-3.35 ns in the second stepping.
+select path misses the period in both, by 2.68 ns in the base and
+4.26 ns in the second stepping.

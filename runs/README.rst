@@ -43,6 +43,7 @@ r26    b31814a  GDS, sign-off       -6.323    -1,164.9    -0.096  224,692    1,1
 r27    8d5b72b  GDS, sign-off       -4.084    -825.0      -0.159  206,579    950,055    1,268,647
 r28    8d5b72b  global route        -4.401    -876.3      -0.066  217,631    --         --
 r30    3be149f  GDS, sign-off       -3.113    -761.4      -0.102  196,067    883,486    1,299,382
+r31    d12a255  GDS, sign-off       -3.262    -830.1      -0.118  196,067    911,176    1,334,821
 =====  =======  ==================  ========  ==========  ======  =========  =========  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -183,3 +184,10 @@ in SIGNOFF OPEN, with 21 and 22 checks passing as in r25, and the base's
 wrote the eighth version of ``runs/signoff.csv``. Both revisions'
 hand-off views were written from its layouts. r29, the second variant
 of record r27, section 6, stopped at ``3_3_timing`` and has no row.
+
+r31 is ``make signoff`` from an empty build with antenna repair in the
+routing stages, brought to d12a255 before the detailed route (record
+r31). Its row is read like r23's, and its stages up to the global route
+repeat r30's figures. Its base ended in SIGNOFF OPEN with 22 checks
+passing, and the ECO stage ran again at 34bf9ed after its diodes had
+taken the second stepping over the cell count.

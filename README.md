@@ -13,12 +13,12 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r30 (north up; the flow of 3be149f on r27's global placement, signed off
-at 3be149f): eight ring memories in two columns, the two header memories
+r31 (north up; the flow of d12a255 from an empty build, signed off at
+d12a255): eight ring memories in two columns, the two header memories
 in the central band, the front ends along the west edge. Its route is
 not clean.
 
-![Layout of run r30](runs/r30_layout.png)
+![Layout of run r31](runs/r31_layout.png)
 
 ## Targets and results
 
@@ -28,20 +28,21 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.602 ns, TNS -2.844 ns and hold +0.066 ns at the legal placement with the reset trees built again, 2 ps beyond the target; r27 gave -0.541 ns on the same global placement, r25 -0.569 ns on the frozen netlist (record r30, section 2) | 3be149f, r30 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -3.693 ns at ss in func (sign-off, extracted), 1,644 of 43,823 endpoints, 1,392 ns in all, worst from `u_coinc.link_time` into `u_regs.hdr_lost_pending`, on a route with 883,486 violations; recovery met (+0.818 ns in func, +0.724 ns in shift) and the `scan_out[0]` bound met (record r30). r25: -4.786 ns | 3be149f, r30 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk met (+0.066 ns at ss after routing, `ahb_haddr[8]` into the read data, sign-off, extracted; r25: -1.467 ns); net_clk met (+5.129 ns) | 3be149f, r30 |
-| Hold | 50 ps at ss and ff | met at ss; -0.065 ns at tt on 4 scan paths from the merge queue into the coincidence unit, and -0.067 ns at ff in func (15 paths) and in shift (55 paths, from `g_ch[0].u_fe.ev[10]` into the merge), after one delay cell on each hold miss of the global route. r25: -0.016 ns at ss in shift, -0.064 ns at tt and ff | 3be149f, r30 |
-| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 12.113 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +1.097 ns in the flow's timing, skew -0.984 ns), request address 27.052 ns, snapshot 18.425 ns, read data 27.264 ns (`make -f flow/flow.mk crossing_margin`, record r30) | 3be149f, r30 |
-| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; 3be149f, r30 |
-| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; 3be149f, r30 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.602 ns, TNS -2.844 ns and hold +0.066 ns at the legal placement with the reset trees built again, 2 ps beyond the target, in r30 and again in r31 from an empty build; r27 gave -0.541 ns on the same global placement, r25 -0.569 ns on the frozen netlist (record r30, section 2) | 3be149f, r30; d12a255, r31 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.282 ns at ss in func (sign-off, extracted), 1,802 of 44,031 endpoints, 1,570 ns in all, worst from `u_coinc.link_time` into `u_regs.hdr_lost_pending`, on a route with 1,620,309 violations and 14,162 antenna diodes; recovery met (+0.637 ns in func, +0.618 ns in shift) and the `scan_out[0]` bound met (record r31). r30, without antenna repair: -3.693 ns; r25: -4.786 ns | d12a255, r31 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.110 ns at ss after routing, `ahb_haddr[8]` into `u_ahb.ahb_hrdata[23]` (sign-off, extracted; r30: +0.066 ns, r25: -1.467 ns); net_clk met (+5.093 ns) | d12a255, r31 |
+| Hold | 50 ps at ss and ff | met at ss; -0.073 ns at tt (3 paths in func from the merge queue into the coincidence unit, 31 in shift), and -0.111 ns at ff (8 paths in func, 59 in shift, worst from `nt_sec[15]` into `u_netcap.time_sec[15]`), after one delay cell on each hold miss of the global route. r30: -0.065 and -0.067 ns; r25: -0.016 ns at ss in shift, -0.064 ns at tt and ff | d12a255, r31 |
+| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 11.550 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +0.610 ns in the flow's timing, skew -1.060 ns), request address 26.764 ns, snapshot 18.617 ns, read data 26.743 ns (`make -f flow/flow.mk crossing_margin`, record r31) | d12a255, r31 |
+| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; d12a255, r31 |
+| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; d12a255, r31 |
 | Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis (97,906 on the frozen netlist of r25); the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 and r27 |
-| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it. r26, whose outline grew with the netlist, came to 5,291,242 um2 | 8e0e747, r27 and r30 |
-| Routing | no overflow, met1 to met4 | overflow 196,067 after the tree, 883,486 violations after one detailed-route iteration and, at sign-off, 123,152 shorts and 172,380 DRC markers (record r30). r25: 197,058, 874,843, 122,210 and 184,232; r27: 206,579, 950,055, 130,977 and 188,284. 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | 3be149f, r30; 8d5b72b, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.15 mV) on VDD at 270.6 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 3be149f, r30 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -2.445 ns from the pair results and -2.395 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r25: -1.657 and -1.959 ns, r27: -1.948 and -2.161 ns | 3be149f, r30 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r30's routed base; equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and scan shift pass; setup -3.893 ns (r25: -4.991 ns), recovery met, and the select loop misses by 2.914 to 3.347 ns on its route (r25: 2.747 to 3.647 ns); the route, antenna, DRC, LVS, timing and electrical classes are open as in the base: SIGNOFF OPEN with 22 checks passing, as in r25 (record r30) | 3be149f, r30 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, as in r25; routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all after a route that overflowed by 196,067 (record r30) | 3be149f, r30 |
+| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it. r26, whose outline grew with the netlist, came to 5,291,242 um2 | 8e0e747, r27, r30 and r31 |
+| Routing | no overflow, met1 to met4 | overflow 196,067 after the tree, 911,176 violations after one detailed-route iteration and 1,620,309 after the antenna round and a second one, and, at sign-off, 144,637 shorts and 175,787 DRC markers (record r31). r30, without antenna repair: 883,486 violations, 123,152 shorts and 172,380 markers; r25: 197,058, 874,843, 122,210 and 184,232; r27: 206,579, 950,055, 130,977 and 188,284. 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | d12a255, r31; 3be149f, r30; 8d5b72b, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.16 mV) on VDD at 271.5 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | d12a255, r31 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -2.683 ns from the pair results and -2.636 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r30: -2.445 and -2.395 ns, r25: -1.657 and -1.959 ns | d12a255, r31 |
+| Antenna ratio | the kit's rule on every metal and via (sign-off's antenna check) | 26 nets over the ratio at sign-off, worst 1,191.5 against 400 on met3, after antenna repair on the global and the detailed route (r30, without repair: 1,992). The measurement of the GDS with the SRAMs' insides (`make antenna_gds`) was not run to its end (record r31, section 5) | d12a255, r31 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r31's routed base (eco_count passes; with diodes in its antenna round the first pass came to 1,139 and stopped); equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and gatesim pass, and its drc check and shift simulation had not ended when this table was written; antenna 128 nets (r30: 2,018); setup -4.933 ns (r30: -3.893 ns), and the select loop misses by 3.581 to 4.260 ns on its route (r30: 2.914 to 3.347 ns); the route, antenna, DRC, LVS, timing and electrical classes are open as in the base, so it is not signed off (record r31) | 34bf9ed, r31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass (r30: 21, with the lock check not run); routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all after a route that overflowed by 196,067 (record r31) | d12a255, r31 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass on the mended RTL of b31814a with the reference model of
@@ -50,12 +51,12 @@ The bench, coverage (90% of lines and branches) and mutant checks of
 seen at the ports from a simulated start). The port cases of the four
 crossing faults run as an extra bench of both sign-off configurations;
 `replay_ack` sweeps the core reset over every point of a read's
-crossing. The bench also passed on r30's synthesized and final netlists
+crossing. The bench also passed on r31's synthesized and final netlists
 from three random starts and from all ones (gatesim). The scan chains
 are stitched by location, and `scripts/scan_shift.sh` flushed all eight
-chains of r30's final netlist (2,182 and 2,183 flops) and of its ECO
+chains of r31's final netlist (2,182 and 2,183 flops) and of r30's ECO
 netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh` found
-no control output unknown after reset on r30's final netlist, and runs
+no control output unknown after reset on r31's final netlist, and runs
 in CI on the synthesized netlist. The open items, each
 with its figure, are listed in `signoff/pending`.
 
@@ -63,7 +64,7 @@ with its figure, are listed in `signoff/pending`.
 
 Release 1.0 was made from r25, before the RTL change of b31814a (next
 section); its figures are given here, and the table above gives those of
-r30. It delivers both revisions, the base and the second stepping,
+r31. It delivers both revisions, the base and the second stepping,
 with their hand-off views. Neither is signed off: each stands in
 SIGNOFF OPEN, with every open class listed in `signoff/pending` with its
 figure and cause, and all of them follow from a global route that
@@ -157,6 +158,23 @@ routing shorts (0.8% more), hold at tt and ff (by 1 and 3 ps), the port
 skews, the clock slew, the antenna nets, the LVS shorts and the cell
 area are worse (record r30).
 
+r31 adds antenna repair to the routing stages (`antenna.tcl`): jumpers
+and diodes after the global route, one more round after the detailed
+route, and up to two rounds in the ECO stage. The SRAM LEF copies give
+every macro input a gate area, so nets into the macros are repaired as
+well. Made from an empty build at d12a255 and signed off there, with
+the second stepping's stage run again at 34bf9ed, it has the placement
+and global route of r30. The antenna nets at sign-off fell from 1,992 to
+26 in the base and from 2,018 to 128 in the second stepping, and the
+base's LVS shorts from 3,182 to 2,736. The 14,162 diodes load their nets, and no
+electrical repair runs on the routed wires, so the slew faults rose from
+4,512 to 9,477 pins. Setup lost 0.589 ns, fab_clk now misses by 0.110 ns,
+and hold at tt and ff, the shorts (17% more after a second detailed
+route), the DRC markers and the merge and select loops are worse too
+(record r31). `scripts/antenna_gds.sh`
+measures the ratios on the GDS with Magic, the SRAMs' insides included;
+on the whole block it takes some hours, and it was not run to its end.
+
 ## RTL freeze
 
 The RTL is frozen as of commit bd8dd88 and was changed once since, at
@@ -183,7 +201,7 @@ commit gives that reason. The ECO of the second stepping is a patch in
 
 The project needs the `signoff` command (the sign-off of record; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the sky130A
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Magic and the sky130A
 PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 
 ## Commands
@@ -198,6 +216,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make early` | `signoff --early` on the placed database |
 | `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
 | `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations, then the ECO of the second stepping with its sign-off and shift simulation |
+| `make antenna_gds` | antenna ratios of both revisions' GDS measured by Magic, the SRAMs' insides included (some hours; outside `make signoff`) |
 | `make sources` | the IR check's feed points at the ends of the met5 straps, written to `signoff/tsu_power.toml` from the power grid |
 | `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it, `make eco_handoff` writes its views) |
 | `scripts/request_crossing.sh RTL_DIR` | the AHB request crossing of an RTL folder, simulated with its delays |
@@ -206,7 +225,7 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make -f flow/flow.mk merge_loop MERGE_DB=...` | the worst setup slack of the merge unit's select loop from each group of its registers |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 
-`.ci/run` took 11 min 47 s at fb83223 and 10 min 27 s at 2f68bf0 on idle cores, 11 min 1 s at 8e0e747 with a layout run beside it (14 checks, the request crossing case and its bad input among them), 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
+`.ci/run` took 10 min 20 s at 34bf9ed with an ECO run beside it (19 checks, the four antenna layouts among them), 11 min 47 s at fb83223 and 10 min 27 s at 2f68bf0 on idle cores, 11 min 1 s at 8e0e747 with a layout run beside it (14 checks, the request crossing case and its bad input among them), 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
 through global placement took 5 min 30 s, and the function checks of
 `signoff` (lock, design, bench, coverage, mutants) ran beside it in 2 min
 40 s. The early sign-off took 1 min 19 s, the ECO bench 1 min 35 s and its

@@ -134,6 +134,8 @@ step antenna_gds_bad_input refuses "FAIL 1 antenna violations in antenna_bad" \
   scripts/antenna_gds.sh $antenna/antenna.gds antenna_bad $antenna/bad 10
 step antenna_gds_bad_join refuses "FAIL 1 antenna violations in antenna_driven_m2" \
   scripts/antenna_gds.sh $antenna/antenna.gds antenna_driven_m2 $antenna/driven_m2 10
+step antenna_gds_bad_inner refuses "FAIL 1 antenna violations in antenna_inner" \
+  scripts/antenna_gds.sh $antenna/antenna.gds antenna_inner $antenna/inner 10
 
 if ((failed)); then
   echo "ci: failed: ${failures[*]}"

@@ -2,9 +2,11 @@
 # ============================================================================
 # antenna_bad.py : generator of the antenna check test layout
 # ============================================================================
-"""Generator. Writes a GDS for scripts/antenna_gds.sh with four top cells,
-each a sky130_fd_sc_hd__inv_1 whose input A is joined through mcon to a met1
-wire. antenna_bad and antenna_driven_m2 must fail, antenna_good and
+"""Generator. Writes a GDS for scripts/antenna_gds.sh with five top cells.
+Four are a sky130_fd_sc_hd__inv_1 whose input A is joined through mcon to a
+met1 wire; in the fifth, antenna_inner, that inverter and its wire lie
+inside a placed cell, as the gates and metal inside an SRAM do. antenna_bad,
+antenna_driven_m2 and antenna_inner must fail, antenna_good and
 antenna_driven_m1 must pass."""
 
 import argparse
@@ -17,6 +19,8 @@ CELL        = "sky130_fd_sc_hd__inv_1"
 LONG_WIRE   = 1000.0
 SHORT_WIRE  = 10.0
 DRIVEN_WIRE = 300.0
+# The placed cell of antenna_inner sits on the row grid, this far right
+INNER_OFFSET = 1104.0
 
 MCON       = (67, 44)
 MET1       = (68, 20)
@@ -95,6 +99,12 @@ def main():
     build_top(layout, "antenna_good", inverter, SHORT_WIRE)
     build_top(layout, "antenna_driven_m1", inverter, DRIVEN_WIRE, "met1")
     build_top(layout, "antenna_driven_m2", inverter, DRIVEN_WIRE, "met2")
+
+    # The long wire and its gate inside a placed cell, with nothing of the
+    # net in the top cell itself
+    block = build_top(layout, "antenna_block", inverter, LONG_WIRE)
+    inner = layout.create_cell("antenna_inner")
+    inner.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(INNER_OFFSET, 0.0))))
     layout.write(args.output)
 
 

@@ -51,21 +51,30 @@ ECO_MAKE := $(MAKE) --no-print-directory -f flow/eco.mk
 RECORD   ?=
 
 signoff: gds
-	mkdir -p build/signoff
+	mkdir -p build/signoff build/antenna_gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff_eco >build/signoff/eco.log 2>&1 & eco=$$!; \
+	$(ANTENNA_GDS) build/flow/results/6_final.gds tsu build/antenna_gds/tsu $(ANTENNA_MINUTES) \
+	  >build/antenna_gds/tsu.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/tsu.toml -j $(JOBS) $(RECORD) --out build/signoff/tsu || status=1; \
 	scripts/reset_sim.sh $(FINAL_NETLIST) build/signoff/reset_sim || status=1; \
 	scripts/scan_shift.sh --netlist $(FINAL_NETLIST) $(SCAN_ODB) build/signoff/scan_shift || status=1; \
+	wait $$antenna || status=1; \
+	cat build/antenna_gds/tsu.log; \
 	wait $$eco || status=1; \
 	cat build/signoff/eco.log; \
 	exit $$status
 
 signoff_eco:
+	mkdir -p build/antenna_gds
 	if $(ECO_MAKE) eco; then \
 	  status=0; \
+	  $(ANTENNA_GDS) build/eco/results/6_eco.gds tsu build/antenna_gds/tsu_eco $(ANTENNA_MINUTES) \
+	    >build/antenna_gds/tsu_eco.log 2>&1 & antenna=$$!; \
 	  $(SIGNOFF) run signoff/tsu_eco.toml -j $(JOBS) $(RECORD) --out build/signoff/tsu_eco || status=1; \
 	  $(ECO_MAKE) eco_scan || status=1; \
+	  wait $$antenna || status=1; \
+	  cat build/antenna_gds/tsu_eco.log; \
 	  exit $$status; \
 	else echo "the ECO stage failed, so the second stepping is not signed off"; exit 1; fi
 
@@ -99,16 +108,18 @@ reset:
 # Antenna ratios on the GDS
 # ----------------------------------------------------------------------------
 # Magic measures both revisions' GDS, so the metal and gates inside the
-# SRAMs count, which check_antennas sees only through the LEF. Each run takes
-# hours on one core, so the two run side by side, outside make signoff.
+# SRAMs count, which check_antennas sees only through the LEF. make signoff
+# runs it on each revision beside that revision's sign-off; this target runs
+# it alone on both, side by side. Each run takes hours on one core.
+ANTENNA_GDS     := scripts/antenna_gds.sh
 ANTENNA_MINUTES ?= 480
 
 antenna_gds:
 	mkdir -p build/antenna_gds
 	status=0; \
-	scripts/antenna_gds.sh build/flow/results/6_final.gds tsu build/antenna_gds/tsu $(ANTENNA_MINUTES) \
+	$(ANTENNA_GDS) build/flow/results/6_final.gds tsu build/antenna_gds/tsu $(ANTENNA_MINUTES) \
 	  >build/antenna_gds/tsu.log 2>&1 & base=$$!; \
-	scripts/antenna_gds.sh build/eco/results/6_eco.gds tsu build/antenna_gds/tsu_eco $(ANTENNA_MINUTES) || status=1; \
+	$(ANTENNA_GDS) build/eco/results/6_eco.gds tsu build/antenna_gds/tsu_eco $(ANTENNA_MINUTES) || status=1; \
 	wait $$base || status=1; \
 	cat build/antenna_gds/tsu.log; \
 	exit $$status

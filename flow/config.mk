@@ -152,15 +152,29 @@ export CTS_CLUSTER_DIAMETER = 60
 export GRT_LAYER_ADJUST = 0.45 0.35 0.10 0.10
 export GRT_ITERATIONS   = 10
 
-# Repairs on the global route's parasitics, from design, setup and hold.
-# Hold repair finds the few misses that the detours of the overflowing route
-# add. repair_design in incremental routing had not ended its first pass
-# after 25 minutes on r22's route, and setup repair cannot converge while
-# the route overflows (route_overflow in signoff/pending), so both are left
-# out. Further detailed-route iterations are left out too: the first
-# iteration took 33 min on 14 threads in r22. Antenna repair runs after the
-# global route and once more after the detailed route (antenna.tcl).
-export GRT_REPAIR  = hold
+# Repairs on the global route's parasitics (route_repair.tcl): design
+# (slew and capacitance), setup and hold. They follow the antenna round,
+# since its diodes and the nets that it routes again slow some nets. On
+# r31's routed database repair_design with 10% margins took 57 s, left 23
+# of 4,120 slew misses and raised the WNS from -3.027 to -2.736 ns. With a
+# 40% slew margin it changed some 7,000 cells, and the incremental route
+# sent some of their nets on detours of over 0.5 pF (record r32, sections
+# 2 and 3). Setup is left out: in r32's first pass, on the worst fifth of
+# the failing endpoints, it took 9 minutes to move the worst slack from
+# -2.555 to -2.465 ns.
+export GRT_REPAIR            = design hold
+export GRT_SLEW_MARGIN       = 10
+export GRT_CAP_MARGIN        = 10
+export GRT_SETUP_TNS_PERCENT = 20
+export GRT_SETUP_PASSES      = 10
+
+# Antenna repair (antenna.tcl): a ratio margin in percent, and the most
+# rounds of repair and detailed route after the first detailed route. With
+# a margin of 30, r31 left 9 nets over the ratio on the global route and
+# 283 on the detailed route. With a margin of 50, r32's first pass added
+# 27,000 diodes in four iterations.
+export ANTENNA_MARGIN        = 30
+export DROUTE_ANTENNA_ROUNDS = 3
 
 # ----------------------------------------------------------------------------
 # Detailed route and finishing

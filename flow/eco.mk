@@ -158,9 +158,9 @@ $(ECO_RESULTS)/edits.tsv: $(ECO_RESULTS)/base.tsv $(ECO_FLOW)/results/1_synth.v 
 # ============================================================================
 # Place, route and finish
 # ============================================================================
-$(ECO_ODB): $(ECO_RESULTS)/edits.tsv $(BASE_ODB) $(BASE_CHAINS) $(FLOW_DIR)/scripts/eco.tcl
+$(ECO_ODB): $(ECO_RESULTS)/edits.tsv $(BASE_ODB) $(BASE_CHAINS) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/antenna.tcl
 	mkdir -p $(ECO_REPORTS)
-	STAGE_IN=$(BASE_ODB) STAGE_OUT=$@ ECO_EDITS=$< ECO_CHAINS_IN=$(BASE_CHAINS) \
+	STAGE_IN=$(BASE_ODB) STAGE_OUT=$@ ECO_EDITS=$< ECO_CHAINS_IN=$(BASE_CHAINS) ECO_COUNT_LIMIT=$(ECO_COUNT_LIMIT) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log
 
 KLAYOUT_TECH := $(ECO_BUILD)/klayout/klayout.lyt

@@ -111,7 +111,9 @@ $(eval $(call stage,4_grt,$(RESULTS)/3_4_dpl.odb,global_route,$(OPENROAD_GUI),$(
 $(eval $(call stage,3_5_scan,$(RESULTS)/3_4_dpl.odb,scan_stitch,,$(FLOW_DIR)/scripts/dont_use.tcl))
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_5_scan.odb,cts,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
 $(eval $(call stage,4_2_shift,$(RESULTS)/4_1_cts.odb,shift_hold,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
-$(eval $(call stage,5_1_grt,$(RESULTS)/4_2_shift.odb,route_global,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/antenna.tcl))
+$(eval $(call stage,5_0_grt,$(RESULTS)/4_2_shift.odb,route_global,,$(FLOW_DIR)/scripts/dont_use.tcl))
+$(eval $(call stage,5_1_ant,$(RESULTS)/5_0_grt.odb,route_antenna,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/routed.tcl $(FLOW_DIR)/scripts/antenna.tcl))
+$(eval $(call stage,5_1_grt,$(RESULTS)/5_1_ant.odb,route_repair,,$(FLOW_DIR)/scripts/dont_use.tcl $(FLOW_DIR)/scripts/routed.tcl))
 # Detailed routing may take more threads than the other stages; its result
 # does not depend on their number.
 ROUTE_CORES ?= $(NUM_CORES)

@@ -2,7 +2,7 @@
 # congestion_map.tcl : global route of a database, usage by layer and area
 # ============================================================================
 # Routes STAGE_IN globally with the flow's layers and adjustments (as the
-# stages 3_1_grt, 4_grt and 5_1_grt do) and writes, under REPORTS with the
+# stages 3_1_grt, 4_grt and 5_0_grt do) and writes, under REPORTS with the
 # prefix CONG_NAME, the router's capacity and usage of every gcell, the
 # areas of the floorplan, the congestion report and a picture. The table
 # comes from region_usage.py. Needs a GUI session for the picture.

@@ -31,6 +31,21 @@ if {$routed} {
   set base_antenna_nets [check_antennas]
 }
 
+# The base's logic cells, so that the antenna round below knows how many
+# cells the ECO has changed (added, removed, resized or moved), counted as
+# eco_count.py counts them from the DEF files
+proc logic_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(fill|tapvpwrvgnd|decap)_} $master]} {
+      dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $cells
+}
+set base_cells [logic_cells $block]
+
 # ============================================================================
 # Edits
 # ============================================================================
@@ -308,11 +323,60 @@ if {$routed} {
     -verbose 1
 
   # Rerouted long nets can break the antenna rule again, and the base may
-  # keep faults of its own. The repair here uses jumpers only, because
-  # each diode is a changed cell and the ECO may change at most 300.
+  # keep faults of its own. One round of antenna repair (antenna.tcl) and a
+  # detailed route follow, if its diodes fit in the cells that the ECO may
+  # still change (ECO_COUNT_LIMIT); if not, they are removed before any wire
+  # is made for them, and the nets stay over the ratio.
+  source $::env(FLOW_DIR)/scripts/antenna.tcl
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set cells_now [logic_cells $block]
+  set changed 0
+  dict for {name value} $cells_now {
+    if {![dict exists $base_cells $name] || [dict get $base_cells $name] ne $value} {
+      incr changed
+    }
+  }
+  dict for {name value} $base_cells {
+    if {![dict exists $cells_now $name]} {
+      incr changed
+    }
+  }
+  set budget [expr {$::env(ECO_COUNT_LIMIT) - $changed}]
+  # If the round fails, for example where its legalization finds no room
+  # for a diode (DPL-0036), its diodes are removed and the cells that it
+  # held are released, as when they do not fit.
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
   set antenna_before [check_antennas]
-  if {$antenna_before} {
-    repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion -jumper_only
+  set round_failed 0
+  if {[catch {repair_antennas_held 3} message]} {
+    puts "eco: the antenna round failed: $message"
+    set round_failed 1
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_now [$inst getName]]
+        && [string match "*diode*" [[$inst getMaster] getName]]} {
+      lappend diodes $inst
+    }
+  }
+  if {$round_failed || [llength $diodes] > $budget} {
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+    }
+    puts "eco: the antenna round [expr {$round_failed ? {failed with} : {needed}}]\
+          [llength $diodes] diodes, against the $budget cells left of\
+          $::env(ECO_COUNT_LIMIT) after $changed changed; none kept"
+  } elseif {[llength $diodes] > 0} {
+    puts "eco: the antenna round added [llength $diodes] diodes, within the\
+          $budget cells left of $::env(ECO_COUNT_LIMIT) after $changed changed"
     detailed_route \
       -output_drc $::env(REPORTS)/${stage}_drc.rpt \
       -output_maze $::env(LOGS)/${stage}_maze.log \
@@ -320,7 +384,7 @@ if {$routed} {
       -verbose 1
   }
   puts "eco: the base broke the antenna rule on $base_antenna_nets nets, $antenna_before\
-        after the ECO's route and [check_antennas] after one round of jumpers"
+        after the ECO's route and [check_antennas] after its antenna round"
   check_antennas -report_file $::env(REPORTS)/${stage}_antennas.rpt
 
   filler_placement $::env(FILL_CELLS)

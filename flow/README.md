@@ -48,8 +48,10 @@ The stages are listed below with their scripts and databases.
 | Scan chains, by location | `scan_stitch.tcl` | `3_5_scan.odb`, `3_5_scan.chains` |
 | Clock trees, SRAM clock pins, test clock feed, setup and hold repair | `cts.tcl` | `4_1_cts.odb` |
 | Hold repair in the scan shift mode | `shift_hold.tcl` | `4_2_shift.odb` |
-| Global route, repair on routed wires, antennas | `route_global.tcl`, `antenna.tcl` | `5_1_grt.odb` |
-| Detailed route, one more antenna round | `route_detail.tcl`, `antenna.tcl` | `5_2_route.odb` |
+| Global route | `route_global.tcl` | `5_0_grt.odb` |
+| Hold cells and antenna repair on the global route | `route_antenna.tcl`, `routed.tcl`, `antenna.tcl` | `5_1_ant.odb` |
+| Slew, capacitance and hold repair on the global route | `route_repair.tcl`, `routed.tcl` | `5_1_grt.odb` |
+| Detailed route, antenna rounds with a detailed route each | `route_detail.tcl`, `antenna.tcl` | `5_2_route.odb` |
 | Fillers, supply hookup, DEF, netlist, extraction | `final.tcl` | `6_final.odb`, `.def`, `.v`, `.spef` |
 | GDS (KLayout) | `def2stream.py` of ORFS | `6_final.gds` |
 | Hand-off views, one corner a session | `handoff.tcl` | `handoff/tsu.lef`, `tsu_slow.lib`, `tsu_fast.lib`, with copies of the GDS, netlist, SPEF and mode SDCs |
@@ -348,27 +350,43 @@ The router's overflow repair is capped at `GRT_ITERATIONS` (10). Each
 iteration takes one to two minutes at this size, and every overflow figure
 in this file was taken with the same cap.
 
-After the clock tree, `route_global.tcl` runs the repairs that
-`GRT_REPAIR` lists (design, setup, hold) on the routed wires. Only hold
-repair runs at present.
-Setup repair and further router iterations do not converge while the
-global route overflows, and `repair_design` in incremental routing had not
-finished its first pass after 25 minutes on r22's route. `repair_timing
--hold` had not either after 20 minutes, so each endpoint that misses the
-hold margin gets one dlygate4sd1_1 ahead of it, where its setup slack is
-at least 2 ns. On r22's route 168 endpoints missed, by -0.124 ns at worst.
+After the clock tree, three stages route globally and repair, each in a
+session of its own:
 
-Antenna repair (`antenna.tcl`) follows, with jumpers and diodes, a 30%
-ratio margin and five iterations. Every placed cell is locked while it
-runs, so only the diodes are legalized, and its incremental route may leave
-congestion, as the stage's route does. After the detailed route, one more
-round of three iterations runs where `check_antennas` still finds nets, and
-the router runs again. The ECO stage runs one round of jumpers only,
-since every diode counts as a changed cell of the ECO. The
-SRAM LEF copies give every macro input a gate area, so nets into the macros
-are repaired like any other. `GRT_ANTENNA=0` or `DROUTE_ANTENNA_ROUND=0` on
-the command line leaves a round out in a trial, though the stage stamps do
-not record it.
+1. `route_global.tcl` routes and writes `5_0_grt.odb`. In the session
+   that made the route, `repair_design` had not ended its first thousand
+   nets after 4 minutes; from the database it repaired 36,000 in less
+   than 2 (record r32).
+2. `route_antenna.tcl` adds the hold cells and runs antenna repair
+   (`antenna.tcl`), five iterations, into `5_1_ant.odb`.
+3. `route_repair.tcl` runs the repairs that `GRT_REPAIR` lists
+   (`routed.tcl`) once: `repair_design` with slew and capacitance margins
+   of `GRT_SLEW_MARGIN` and `GRT_CAP_MARGIN` (10%), and hold. It writes
+   `5_1_grt.odb`. In the antenna round's session the incremental route
+   stopped with EST-0104 before `repair_design`; with the repairs ahead
+   of the antenna round, the round's legalization failed (DPL-0036); and
+   with a 40% slew margin and a second `repair_design`, the incremental
+   route sent some repaired nets on detours of over 0.5 pF (record r32).
+   The nets that the repairs route again are left to the detailed
+   route's antenna rounds.
+
+Every repair runs on the global route's parasitics, in incremental
+routing. `repair_timing -hold` had not ended its first pass after 20 minutes on
+r22's route, so each endpoint that misses the hold margin gets one
+dlygate4sd1_1 ahead of it, where its setup slack is at least 2 ns.
+
+Antenna repair adds jumpers and diodes, with a ratio margin of
+`ANTENNA_MARGIN` (30%), since the detailed route's wires come out longer
+than the global route's. Every placed cell is locked while it runs, so
+only the diodes are legalized, and its incremental route may leave
+congestion, as the stage's route does. After the detailed route, rounds
+of three iterations and a new detailed route follow while
+`check_antennas` still finds nets and a round still changes something, up
+to `DROUTE_ANTENNA_ROUNDS` (3). The ECO stage runs one round after its
+detailed route, and keeps its diodes only if they fit in the cells that
+the ECO may still change (`ECO_COUNT_LIMIT`, 300). The SRAM LEF copies give
+every macro input a gate area, so nets into the macros are repaired like
+any other.
 
 `DROUTE_END_ITER` is the last detailed-route iteration, counted from 0. In
 r17 the first iteration took 1 hour 30 minutes on 12 threads and left

@@ -2,26 +2,10 @@
 # route_repair.tcl : repair on the routed wires after the antenna round
 # ============================================================================
 
-source $::env(FLOW_DIR)/scripts/load.tcl
-source $::env(FLOW_DIR)/scripts/report.tcl
-source $::env(FLOW_DIR)/scripts/dont_use.tcl
-
-set stage [file rootname [file tail $::env(STAGE_OUT)]]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-if {![grt::have_routes]} {
-  error "the input database has no global route"
-}
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
-foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-estimate_parasitics -global_routing
-
+# The stage's database, SDC and global route (routed.tcl)
 source $::env(FLOW_DIR)/scripts/routed.tcl
+set stage [file rootname [file tail $::env(STAGE_OUT)]]
+open_routed
 
 # ============================================================================
 # Repairs

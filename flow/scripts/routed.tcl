@@ -1,6 +1,31 @@
 # ============================================================================
-# routed.tcl : repairs on the global route's parasitics
+# routed.tcl : session and repairs of the stages after the global route
 # ============================================================================
+# Sourced first by the stages that start from the global route
+# (route_antenna.tcl, route_repair.tcl).
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
+
+# A stage that starts from the global route: the SDC with the tree built,
+# the route's layers and adjustments, and its parasitics. The SDC is read at
+# the global level, as a stage script reads it.
+proc open_routed {} {
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc $::env(SDC_FILE)]
+  if {![grt::have_routes]} {
+    error "the input database has no global route"
+  }
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_LAYER_MIN)-$::env(MAX_ROUTING_LAYER)
+  foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  estimate_parasitics -global_routing
+}
+
 # repair_on_routes runs the repairs that it is given (design: slew and
 # capacitance; setup; hold) on the global route's parasitics, in
 # incremental routing. The incremental route does not keep the first

@@ -374,9 +374,15 @@ if {$routed} {
     puts "eco: the antenna round [expr {$round_failed ? {failed with} : {needed}}]\
           [llength $diodes] diodes, against the $budget cells left of\
           $::env(ECO_COUNT_LIMIT) after $changed changed; none kept"
-  } elseif {[llength $diodes] > 0} {
+  } else {
     puts "eco: the antenna round added [llength $diodes] diodes, within the\
           $budget cells left of $::env(ECO_COUNT_LIMIT) after $changed changed"
+  }
+  # On the detailed route, the repair removes the wires of the nets that it
+  # repairs, so the router runs again whether or not the diodes stay: in
+  # r32's first ECO pass, which skipped it when they did not, 98 nets were
+  # left without wires.
+  if {$antenna_before > 0} {
     detailed_route \
       -output_drc $::env(REPORTS)/${stage}_drc.rpt \
       -output_maze $::env(LOGS)/${stage}_maze.log \

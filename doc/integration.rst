@@ -271,11 +271,10 @@ and ``set_load`` lines, so the ports are characterized with ideal
 transitions and no load, and the top applies its own drivers and loads.
 Clocks are propagated, so the arcs include the block's clock trees. Both
 corners use the same extraction.
-In the base's views of run r31 the 1,357 ``cell_rise`` values of the
-fast model average 2.62 ns (at most 4.53 ns), against 7.00 ns (at most
-12.61 ns) in the slow model, so each model carries its own corner's
-delays. The second stepping's models average the same, with maxima of
-4.54 and 12.63 ns. The
+In the base's views of run r32 the 1,357 ``cell_rise`` values of the
+fast model average 2.62 ns (at most 4.53 ns), against 6.98 ns (at most
+12.59 ns) in the slow model, so each model carries its own corner's
+delays. The second stepping's views were not written again from r32's ECO, whose sign-off was not run; those in ``build/eco/handoff`` are what ``make -f flow/eco.mk eco_handoff`` writes there. The
 models were not read back into a top-level timing run.
 
 The kit gives the SRAMs a typical view only (TT, 1.8 V, 25 C), and both
@@ -326,9 +325,11 @@ by taking the views from one folder or the other, and nothing else in the
 top changes. The second stepping is an ECO of at most 300 cells on the
 base's routed database.
 
-The second stepping was applied to the routed base of run r31 with 144
-new cells, and it is equivalent to its patched RTL. Both revisions'
-views are written from layouts that are not signed off (run r31), so
-neither is yet fit for integration. In particular the merge unit's
-select path misses the period in both, by 2.68 ns in the base and
-4.26 ns in the second stepping.
+The second stepping was applied to the routed base of run r32 with 144
+changed cells. Its sign-off, equivalence check included, was not run on
+that layout; on r31's, with the same patch, it was equivalent to its
+patched RTL. The base's views are written from r32's layout, which is
+not signed off, so neither revision is yet fit for integration. In
+particular the merge unit's select path misses the period in the base by
+2.20 ns, and in the second stepping by 4.26 ns at worst as last measured
+on r31's ECO.

@@ -44,6 +44,7 @@ r27    8d5b72b  GDS, sign-off       -4.084    -825.0      -0.159  206,579    950
 r28    8d5b72b  global route        -4.401    -876.3      -0.066  217,631    --         --
 r30    3be149f  GDS, sign-off       -3.113    -761.4      -0.102  196,067    883,486    1,299,382
 r31    d12a255  GDS, sign-off       -3.262    -830.1      -0.118  196,067    911,176    1,334,821
+r32    574f25b  GDS, sign-off       -3.288    -730.1      -0.221  196,067    779,251    1,347,171
 =====  =======  ==================  ========  ==========  ======  =========  =========  ===============
 
 The area of r01 is the synthesized netlist, that of r02 the netlist after
@@ -191,3 +192,10 @@ r31). Its row is read like r23's, and its stages up to the global route
 repeat r30's figures. Its base ended in SIGNOFF OPEN with 22 checks
 passing, and the ECO stage ran again at 34bf9ed after its diodes had
 taken the second stepping over the cell count.
+
+r32 repairs slew, capacitance and hold on the global route after the
+antenna round, in sessions of their own, and runs up to three antenna
+rounds after the detailed route (record r32). Its stages up to the shift
+hold stage are r31's, copied with their stamps renewed; its row is read
+like r23's. Six passes of its routing stages were stopped before the one
+kept (record r32, section 3).

@@ -3,19 +3,19 @@ tsu,bench_merge_events_per_cycle,1
 tsu,bench_merge_events_per_cycle_all_channels,1
 tsu,bench_merge_events_per_cycle_one_channel,1
 tsu,bench_sample_to_merge_cycles,10
-tsu,cell_area_um2,1.33482e+06
+tsu,cell_area_um2,1.34717e+06
 tsu,core_area_um2,5.18378e+06
 tsu,die_area_um2,5.28354e+06
-tsu,excepted_endpoints,16018
+tsu,excepted_endpoints,16116
 tsu,exceptions,22
-tsu,hold_slack_ns,-0.110746
+tsu,hold_slack_ns,-0.138549
 tsu,max_delays_ns,12
 tsu,period_ns,12
-tsu,power_mw,271.473
-tsu,setup_slack_ns,-4.28238
+tsu,power_mw,271.711
+tsu,setup_slack_ns,-4.13147
 tsu,synth_cells,98353
-tsu,timed_endpoints,118544
-tsu,wire_length_um,9.96067e+06
+tsu,timed_endpoints,118593
+tsu,wire_length_um,9.83353e+06
 tsu_eco,bench_merge_events_per_cycle,1
 tsu_eco,bench_merge_events_per_cycle_all_channels,1
 tsu_eco,bench_merge_events_per_cycle_one_channel,1

@@ -13,12 +13,11 @@ Configuration and counters sit behind AHB-Lite. The block is implemented flat
 in sky130hd at 83.33 MHz with ten SRAM macros.
 
 The block is not signed off. The picture shows the routed layout of run
-r31 (north up; the flow of d12a255 from an empty build, signed off at
-d12a255): eight ring memories in two columns, the two header memories
-in the central band, the front ends along the west edge. Its route is
-not clean.
+r32 (north up; the flow of 574f25b, signed off there): eight ring
+memories in two columns, the two header memories in the central band,
+the front ends along the west edge. Its route is not clean.
 
-![Layout of run r31](runs/r31_layout.png)
+![Layout of run r32](runs/r32_layout.png)
 
 ## Targets and results
 
@@ -28,21 +27,21 @@ slow corner (ss, 1.60 V, 100 C) with 5% derates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.602 ns, TNS -2.844 ns and hold +0.066 ns at the legal placement with the reset trees built again, 2 ps beyond the target, in r30 and again in r31 from an empty build; r27 gave -0.541 ns on the same global placement, r25 -0.569 ns on the frozen netlist (record r30, section 2) | 3be149f, r30; d12a255, r31 |
-| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.282 ns at ss in func (sign-off, extracted), 1,802 of 44,031 endpoints, 1,570 ns in all, worst from `u_coinc.link_time` into `u_regs.hdr_lost_pending`, on a route with 1,620,309 violations and 14,162 antenna diodes; recovery met (+0.637 ns in func, +0.618 ns in shift) and the `scan_out[0]` bound met (record r31). r30, without antenna repair: -3.693 ns; r25: -4.786 ns | d12a255, r31 |
-| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.110 ns at ss after routing, `ahb_haddr[8]` into `u_ahb.ahb_hrdata[23]` (sign-off, extracted; r30: +0.066 ns, r25: -1.467 ns); net_clk met (+5.093 ns) | d12a255, r31 |
-| Hold | 50 ps at ss and ff | met at ss; -0.073 ns at tt (3 paths in func from the merge queue into the coincidence unit, 31 in shift), and -0.111 ns at ff (8 paths in func, 59 in shift, worst from `nt_sec[15]` into `u_netcap.time_sec[15]`), after one delay cell on each hold miss of the global route. r30: -0.065 and -0.067 ns; r25: -0.016 ns at ss in shift, -0.064 ns at tt and ff | d12a255, r31 |
-| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 11.550 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +0.610 ns in the flow's timing, skew -1.060 ns), request address 26.764 ns, snapshot 18.617 ns, read data 26.743 ns (`make -f flow/flow.mk crossing_margin`, record r31) | d12a255, r31 |
-| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; d12a255, r31 |
-| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; d12a255, r31 |
-| Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis (97,906 on the frozen netlist of r25); the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 and r27 |
-| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it. r26, whose outline grew with the netlist, came to 5,291,242 um2 | 8e0e747, r27, r30 and r31 |
-| Routing | no overflow, met1 to met4 | overflow 196,067 after the tree, 911,176 violations after one detailed-route iteration and 1,620,309 after the antenna round and a second one, and, at sign-off, 144,637 shorts and 175,787 DRC markers (record r31). r30, without antenna repair: 883,486 violations, 123,152 shorts and 172,380 markers; r25: 197,058, 874,843, 122,210 and 184,232; r27: 206,579, 950,055, 130,977 and 188,284. 69 to 79% of the nets across the three middle macro rows are internal to one of the band's units, which the placer spreads over the west strip (record r24). 163,265 on r18's legal placement rebuilt at 5138016, 90,601 of it over the ring rows; unit regions and two other ring arrangements do not route either: the plan's columns with regions overflowed by 552,183 against 178,068 without them at global placement, and four rings along each of the north and south edges by 271,539 with the horizontal layers at 102.4% (record r20). Signals on met5, which the specification does not allow, cut a global route of r24's placement only from 162,825 to 145,510 (record r24). An outline at 32%, a die of 6.34 mm2 against the goal of 5.29 mm2, still overflowed by 6,151 at global placement, 4,225 of it across the header macros, and sharing the queued time among the channels would save only about 2.5% of the cells (record r25). A clean route needs a change to the specification (section 8) | d12a255, r31; 3be149f, r30; 8d5b72b, r27; 8ebbe24, r25; a398ad9, r24; 5138016 and d003554, r20 |
-| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.16 mV) on VDD at 271.5 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | d12a255, r31 with the feed points of 270aff7 |
-| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -2.683 ns from the pair results and -2.636 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); r30: -2.445 and -2.395 ns, r25: -1.657 and -1.959 ns | d12a255, r31 |
-| Antenna ratio | the kit's rule on every metal and via (sign-off's antenna check) | 26 nets over the ratio at sign-off, worst 1,191.5 against 400 on met3, after antenna repair on the global and the detailed route (r30, without repair: 1,992). The measurement of the GDS with the SRAMs' insides (`make antenna_gds`) was not run to its end (record r31, section 5) | d12a255, r31 |
-| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r31's routed base (eco_count passes; with diodes in its antenna round the first pass came to 1,139 and stopped); equiv, rtl, frozen, bench (with six rotation cases and the four port cases), coverage, mutants and gatesim pass, and its drc check and shift simulation had not ended when this table was written; antenna 128 nets (r30: 2,018); setup -4.933 ns (r30: -3.893 ns), and the select loop misses by 3.581 to 4.260 ns on its route (r30: 2.914 to 3.347 ns); the route, antenna, DRC, LVS, timing and electrical classes are open as in the base, so it is not signed off (record r31) | 34bf9ed, r31 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass (r30: 21, with the lock check not run); routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all after a route that overflowed by 196,067 (record r31) | d12a255, r31 |
+| Core clock setup at placement | WNS within 0.6 ns of the 12.0 ns period | WNS -0.602 ns, TNS -2.844 ns and hold +0.066 ns at the legal placement, 2 ps beyond the target; r32 keeps r30's placement (release 1.0: -0.569 ns) | 3be149f, r30; 574f25b, r32 |
+| Core clock setup after routing | 12.0 ns period, 0.36 ns uncertainty | -4.132 ns at ss in func (sign-off, extracted), 1,676 of 44,075 endpoints, 1,438 ns in all, worst from `u_coinc.link_time` into `u_regs.hdr_lost_pending`; recovery met (+1.522 ns). Release 1.0: -4.786 ns; r30: -3.693 ns | 574f25b, r32 |
+| Network and fabric clocks | 16.0 and 20.0 ns | fab_clk -0.207 ns at ss after routing, `ahb_haddr[7]` into `u_ahb.ahb_hrdata[23]` (release 1.0: -1.467 ns; r30: +0.066 ns); net_clk met (+5.091 ns) | 574f25b, r32 |
+| Hold | 50 ps at ss and ff | -0.116 ns at ss (1 path in func, 2 in shift), -0.139 ns at tt (19 in func, 28 in shift) and -0.083 ns at ff (14 in func, 24 in shift), the worst from `g_ch[6].u_fe.wcnt[23]` into `g_ch[6].u_fe.ev[23]`, which the hold cells of the global route left for its setup slack (1.8 ns, under the 2 ns they need). Release 1.0: -0.016, -0.064 and -0.064 ns; r30: met, -0.065 and -0.067 ns | 574f25b, r32 |
+| Crossing margin | held data stable for one receiving cycle, less the clock skew, before it is used, within the 12.0 ns bound (specification, section 2.5) | write data 12.029 ns beyond the edge at which its toggle first reaches the synchronizer (bound slack +1.231 ns in the flow's timing, skew -1.202 ns), request address 26.966 ns, snapshot 18.892 ns, read data 26.495 ns (`make -f flow/flow.mk crossing_margin`) | 574f25b, r32 |
+| Merge throughput | at least 1.0 event per cycle | 1.0, from all channels and from one channel alone | bd8dd88, bench `workload`; 574f25b, r32 |
+| Sample to merge output | at most 12 cycles | 10 cycles, inside and across words | bd8dd88, bench `latency`; 574f25b, r32 |
+| Size | about 36,000 cells (32,000 to 40,000), estimate | 98,353 cells, 84,793 without buffers, at synthesis; the plan is corrected to 98,000 from the frozen netlist (specification, section 3.4) | b31814a, r26 and r27 |
+| Starting utilization and die | 48%, die at most 5,290,000 um2 | 48.0% on a die of 1,879.78 x 2,810.72 um (5,283,540 um2), the outline fixed at RTL freeze; goals passes on it | 8e0e747, r27 to r32 |
+| Routing | no overflow, met1 to met4 | overflow 196,067 after the tree (release 1.0: 197,058); 779,251 router violations after the first detailed-route iteration and 3,032,065 after three antenna rounds with a detailed route each; at sign-off 232,290 shorts and 148,869 DRC markers (record r32). Release 1.0: 874,843 violations, 122,210 shorts and 184,232 markers; r30: 883,486, 123,152 and 172,380. A clean route needs a change to the specification (section 8; records r20, r24 and r25) | 574f25b, r32 |
+| Static IR drop | 3% per rail, 8 mW per SRAM (estimate) | 0.34% (6.17 mV) on VDD at 271.7 mW, with each met5 strap fed only at its two ends on the block edges, where the top level continues it; an estimate, since the SRAMs have typical views only | 574f25b, r32 with the feed points of 270aff7 |
+| Merge-loop reserve | at least 1.6 ns of setup slack for the second stepping (review finding R8) | -2.106 ns from the pair results and -2.203 ns from the head flags on the routed base, extracted, at ss (`make -f flow/flow.mk merge_loop`); release 1.0: -1.657 and -1.959 ns; r30: -2.445 and -2.395 ns | 574f25b, r32 |
+| Antenna ratio | the kit's rule on every metal and via (sign-off's antenna check, and Magic on the GDS with the SRAMs' insides) | 2 nets over the ratio at sign-off: `mg_ev[140]` on met1 at `place27762/A` (726.2 against 400) and `net31944` on met3 at `place19285/A` (1,477.4). Release 1.0: 1,977; r30: 1,992. The GDS measurement (`scripts/antenna_gds.sh`) did not run to its end (record r32, section 6) | 574f25b, r32 |
+| Second stepping | an ECO of at most 300 cells on the routed base, equivalent to the patched RTL | 144 cells on r32's routed base, as in r31; its detailed route left 98 nets over the antenna ratio, its antenna round needed 822 diodes against the 156 cells left, so none were kept, and its last detailed route left 49 nets over the ratio (the router's check). Its sign-off and the shift simulation of its netlist were not run on r32 (record r32, section 5); on r31's ECO of the same patch, equiv, rtl, frozen, bench, coverage, mutants and gatesim passed, and setup was -4.933 ns with the select loop missing by 3.581 to 4.260 ns. Not signed off | 766c4d0, r32 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical are open under their pending rows, all after a route that overflowed by 196,067 (record r32). The second stepping's sign-off was not run on r32 | 574f25b, r32 |
 
 The bench, coverage (90% of lines and branches) and mutant checks of
 `signoff` pass on the mended RTL of b31814a with the reference model of
@@ -51,20 +50,20 @@ The bench, coverage (90% of lines and branches) and mutant checks of
 seen at the ports from a simulated start). The port cases of the four
 crossing faults run as an extra bench of both sign-off configurations;
 `replay_ack` sweeps the core reset over every point of a read's
-crossing. The bench also passed on r31's synthesized and final netlists
+crossing. The bench also passed on r32's synthesized and final netlists
 from three random starts and from all ones (gatesim). The scan chains
 are stitched by location, and `scripts/scan_shift.sh` flushed all eight
-chains of r31's final netlist (2,182 and 2,183 flops) and of r30's ECO
-netlist; it fails on a cut chain (run r08). `scripts/reset_sim.sh` found
-no control output unknown after reset on r31's final netlist, and runs
-in CI on the synthesized netlist. The open items, each
+chains of r32's final netlist (2,182 and 2,183 flops); it fails on a cut
+chain (run r08). The shift simulation of r32's ECO netlist was not run. `scripts/reset_sim.sh` found no control
+output unknown after reset on r32's final netlist, and runs in CI on the
+synthesized netlist. The open items, each
 with its figure, are listed in `signoff/pending`.
 
 ## Release 1.0
 
 Release 1.0 was made from r25, before the RTL change of b31814a (next
 section); its figures are given here, and the table above gives those of
-r31. It delivers both revisions, the base and the second stepping,
+r32. It delivers both revisions, the base and the second stepping,
 with their hand-off views. Neither is signed off: each stands in
 SIGNOFF OPEN, with every open class listed in `signoff/pending` with its
 figure and cause, and all of them follow from a global route that
@@ -106,7 +105,7 @@ count was corrected in the specification from 36,000 to 98,000.
 
 ## Since release 1.0
 
-Four faults at the ports and crossings were mended in the RTL at
+Four faults at the ports and crossings are mended in the RTL at
 b31814a, each shown by a directed case that fails on the RTL of release
 1.0 and passes after the mend (record r26):
 
@@ -126,54 +125,20 @@ b31814a, each shown by a directed case that fails on the RTL of release
 
 The port cases are an extra bench of both sign-off configurations,
 which the coverage and mutant checks run; the locked bench passes its
-twelve runs on the mended RTL. The layout was run again from synthesis
-(r26), and both revisions were signed off again. The grown netlist
-moved the derived outline 0.02% over the die goal, so the outline is
-now fixed at RTL freeze (8e0e747).
+twelve runs on the mended RTL. The reference model clears the crossing
+toggles at clock edges and gives the held data no reset, as section 2 of
+the interface specification states; `replay_ack` sweeps the core reset
+from 3 to 148 ns after a read's address phase. The outline is fixed at
+RTL freeze (8e0e747).
 
-The reference model was then copied again from the lock at 8d5b72b: it
-clears the crossing toggles at clock edges and gives the held data no
-reset, as section 2 of the interface specification states and as the
-RTL already did. `replay_ack` now sweeps the core reset from 3 to
-148 ns after a read's address phase and fails with the model before
-(record r27).
-
-r27 is the layout of the mended RTL on the fixed outline, signed off in
-both revisions at 8d5b72b. Against release 1.0 its core and fabric setup, its
-second stepping's setup and worst select-loop figure, the die and the
-LVS shorts are better. Its recovery into the timebase, the `scan_out[0]`
-bound, hold, port skew, clock slew, electrical faults, antenna, the
-overflow, shorts and DRC markers, and the base's merge-loop figures are
-worse (record r27, with the causes of the first two).
-
-r30 builds the reset and scan-enable trees again after the placer's
-repair (`reset_tree.tcl`) and repairs the stitched scan nets, on r27's
-global placement, and is signed off in both revisions at 3be149f; both
-revisions' hand-off views (`make`) are written from it. Against release 1.0 its
-core and fabric setup, recovery, hold at ss, electrical faults,
-overflow and DRC markers, and its second stepping's setup, recovery,
-worst select-loop figure, shorts and DRC markers are better; the die
-and the `scan_out[0]` bound are as good. Its merge-loop figures, the
-routing shorts (0.8% more), hold at tt and ff (by 1 and 3 ps), the port
-skews, the clock slew, the antenna nets, the LVS shorts and the cell
-area are worse (record r30).
-
-r31 adds antenna repair to the routing stages (`antenna.tcl`): jumpers
-and diodes after the global route, one more round after the detailed
-route, and up to two rounds in the ECO stage. The SRAM LEF copies give
-every macro input a gate area, so nets into the macros are repaired as
-well. Made from an empty build at d12a255 and signed off there, with
-the second stepping's stage run again at 34bf9ed, it has the placement
-and global route of r30. The antenna nets at sign-off fell from 1,992 to
-26 in the base and from 2,018 to 128 in the second stepping, and the
-base's LVS shorts from 3,182 to 2,736. The 14,162 diodes load their nets, and no
-electrical repair runs on the routed wires, so the slew faults rose from
-4,512 to 9,477 pins. Setup lost 0.589 ns, fab_clk now misses by 0.110 ns,
-and hold at tt and ff, the shorts (17% more after a second detailed
-route), the DRC markers and the merge and select loops are worse too
-(record r31). `scripts/antenna_gds.sh`
-measures the ratios on the GDS with Magic, the SRAMs' insides included;
-on the whole block it takes some hours, and it was not run to its end.
+The layout of both revisions is r32 (record r32). Since release 1.0 the
+flow builds the reset and scan-enable trees again after the placer's
+repair and repairs the stitched scan nets (`reset_tree.tcl`), adds hold
+cells and runs antenna repair on the global route, then slew,
+capacitance and hold repair on the routed wires, then antenna rounds
+after the detailed route and in the ECO stage. The table above gives
+its figures with those of release 1.0 and of r30, the same placement
+without antenna repair.
 
 ## RTL freeze
 
@@ -215,8 +180,8 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make` | the GDS and the hand-off views of both revisions, in `build/flow/handoff` and `build/eco/handoff`: abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs |
 | `make early` | `signoff --early` on the placed database |
 | `make scan` | scan stitching and the shift simulation (`make scan_bad` shows it failing on a cut chain) |
-| `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations, then the ECO of the second stepping with its sign-off and shift simulation |
-| `make antenna_gds` | antenna ratios of both revisions' GDS measured by Magic, the SRAMs' insides included (some hours; outside `make signoff`) |
+| `make signoff` | every stage to GDS, then the whole sign-off, the reset and the shift simulations and the antenna measurement of the GDS, and beside them the ECO of the second stepping with its sign-off, shift simulation and antenna measurement |
+| `make antenna_gds` | the antenna measurement alone, on both revisions' GDS: Magic's ratios with the kit's rules, the SRAMs' insides included (hours on one core each) |
 | `make sources` | the IR check's feed points at the ends of the met5 straps, written to `signoff/tsu_power.toml` from the power grid |
 | `make eco` | the second stepping as an ECO on the routed base database, in `build/eco` (`make eco_bench`, `eco_scan`, `eco_count` and `eco_signoff` check it, `make eco_handoff` writes its views) |
 | `scripts/request_crossing.sh RTL_DIR` | the AHB request crossing of an RTL folder, simulated with its delays |
@@ -225,10 +190,9 @@ PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`).
 | `make -f flow/flow.mk merge_loop MERGE_DB=...` | the worst setup slack of the merge unit's select loop from each group of its registers |
 | `make -f flow/flow.mk usage USAGE_DB=...` | the global route's usage and overflow by area and layer of a routed database, with a picture (`congestion` routes it first, `cuts` counts the nets across each macro row and column) |
 
-`.ci/run` took 10 min 20 s at 34bf9ed with an ECO run beside it (19 checks, the four antenna layouts among them), 11 min 47 s at fb83223 and 10 min 27 s at 2f68bf0 on idle cores, 11 min 1 s at 8e0e747 with a layout run beside it (14 checks, the request crossing case and its bad input among them), 9 min 57 s on 15 idle cores (commit 2d2b2b3), 11 min 24 s at e372064 with two sign-off runs beside it, and 11 min 33 s at dbf70bd with two sign-off runs beside it. The flow
+`.ci/run` took 12 min 53 s at 574f25b with a detailed route beside it (20 checks, the five antenna layouts among them), and 9 min 57 s on 15 idle cores at 2d2b2b3. The flow
 through global placement took 5 min 30 s, and the function checks of
 `signoff` (lock, design, bench, coverage, mutants) ran beside it in 2 min
 40 s. The early sign-off took 1 min 19 s, the ECO bench 1 min 35 s and its
 refusal on the base RTL 36 s, and the reset, legalization, floorplan and
-bad-input checks 57 s together. Before the function checks ran beside the
-flow, CI took 28.6 min.
+bad-input checks 57 s together.
